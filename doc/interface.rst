@@ -1,0 +1,490 @@
+Interface specification
+=======================
+
+``vvc_alf`` applies the VVC adaptive loop filter and the cross-component filter
+to a stream of deblocked, SAO-filtered 10-bit 4:2:0 blocks. It has one input
+stream on the west edge, one output stream on the east edge and an AHB-Lite
+slave on the south edge. The filter arithmetic is given in the design plan.
+This document gives what is seen at the ports and registers, and every rule
+that a testbench needs.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+     - Core clock, 1.0 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low, asserted asynchronously
+   * - ``in_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - Input beat valid
+   * - ``in_data``
+     - in
+     - 272
+     - ``core_clk``
+     - Input beat
+   * - ``out_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - Output beat valid
+   * - ``out_data``
+     - out
+     - 272
+     - ``core_clk``
+     - Output beat, holds the last beat while ``out_valid`` is low
+   * - ``fabric_clk``
+     - in
+     - 1
+     - 
+     - AHB-Lite clock, 400 MHz, asynchronous to ``core_clk``
+   * - ``ahb_hresetn``
+     - in
+     - 1
+     - ``fabric_clk``
+     - AHB-Lite HRESETn, active low, released synchronously
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - ``fabric_clk``
+     - HSEL
+   * - ``ahb_haddr``
+     - in
+     - 16
+     - ``fabric_clk``
+     - HADDR
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - ``fabric_clk``
+     - HTRANS
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - ``fabric_clk``
+     - HWRITE
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - ``fabric_clk``
+     - HSIZE
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - ``fabric_clk``
+     - HWDATA
+   * - ``ahb_hready``
+     - in
+     - 1
+     - ``fabric_clk``
+     - HREADY from the interconnect
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - ``fabric_clk``
+     - HREADYOUT
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - ``fabric_clk``
+     - HRDATA
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - ``fabric_clk``
+     - HRESP (0 OKAY, 1 ERROR)
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - Scan shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - 
+     - Scan test mode, 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 8
+     - 
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - 
+     - Scan chain outputs, low until scan insertion
+
+``scan_en`` and ``scan_mode`` must be low in functional operation.
+
+Beat format
+-----------
+
+Input and output beats share one layout. Sample values are unsigned 10-bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[10*(4*r+c)+9 : 10*(4*r+c)]``
+     - Luma sample at row ``r`` and column ``c`` of the 4x4 block (``r``, ``c`` from 0 to 3)
+   * - ``[160+10*(2*r+c)+9 : 160+10*(2*r+c)]``
+     - Cb sample at row ``r`` and column ``c`` of the 2x2 block
+   * - ``[200+10*(2*r+c)+9 : 200+10*(2*r+c)]``
+     - Cr sample at row ``r`` and column ``c`` of the 2x2 block
+   * - ``[271:240]``
+     - Side information of the block's CTB
+
+.. list-table:: Side information, bit offsets from bit 240
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - ``luma_enable``
+     - ALF on for the CTB's luma
+   * - 1
+     - ``cb_enable``
+     - ALF on for the CTB's Cb
+   * - 2
+     - ``cr_enable``
+     - ALF on for the CTB's Cr
+   * - 7:3
+     - ``luma_set``
+     - Luma filter set. 0 to 15 select a fixed set, 16 to 22 an APS set. Values 23 to 31 turn the luma filter off.
+   * - 10:8
+     - ``cb_alt``
+     - Cb alternative, 0 to 7
+   * - 13:11
+     - ``cr_alt``
+     - Cr alternative, 0 to 7
+   * - 16:14
+     - ``cc_cb_filter``
+     - CC-ALF filter for Cb. 0 is off, 1 to 4 select a filter, 5 to 7 are off.
+   * - 19:17
+     - ``cc_cr_filter``
+     - CC-ALF filter for Cr, coded as ``cc_cb_filter``
+   * - 20
+     - ``edge_left``
+     - Filtering across the CTB's left edge is disabled
+   * - 21
+     - ``edge_right``
+     - Filtering across the CTB's right edge is disabled
+   * - 22
+     - ``edge_top``
+     - Filtering across the CTB's top edge is disabled
+   * - 23
+     - ``edge_bottom``
+     - Filtering across the CTB's bottom edge is disabled
+   * - 24
+     - ``corner_top_left``
+     - The CTB's top-left neighbour lies in another slice of a raster-scan slice picture, and filtering across slices is disabled
+   * - 25
+     - ``corner_bottom_right``
+     - The CTB's bottom-right neighbour lies in another slice, as above
+   * - 26
+     - ``picture_start``
+     - The beat is the first block of a picture
+   * - 31:27
+     - reserved
+     - Passed to the output unchanged
+
+Every beat of a CTB carries the same side information, and each block is
+filtered with the side information of its own beat. An output beat carries its
+block's side information unchanged, including ``picture_start`` and the
+reserved bits. A block whose component is not filtered (enable low, luma set
+above 22, CC-ALF filter off) leaves with that component's samples as they came
+in, except that CC-ALF still adds its correction to a chroma component whose
+ALF is off.
+
+Stream order
+------------
+
+The picture width and height are multiples of 8, the width from 8 to 4096 and
+the height from 8 to 8192. The CTU size is 32, 64 or 128. CTUs arrive in raster
+order. Within a CTU, the blocks arrive as tile columns (4 luma samples wide)
+from left to right, and each tile column from top to bottom. A CTU row is
+therefore a sequence of tile columns across the picture, from left to right,
+each holding one beat for every four rows of the CTU row. The CTUs of the last
+CTU column and of the last CTU row can be narrower or shorter.
+
+The link is valid-only. A beat is taken at each ``core_clk`` rising edge at
+which ``in_valid`` is high. Beats must be at least 8 cycles apart, and two
+further slot rules apply:
+
+* Rule 1. In the bottom CTU row of a picture, the first beat after the last
+  beat of a tile column comes at least 16 cycles after that beat. This is one
+  empty slot after each tile column.
+* Rule 2. In the last tile column of every CTU row, each beat after the
+  column's first comes at least 16 cycles after the beat before it.
+
+The rules apply within a picture, so a picture-start beat is held to the
+8-cycle spacing alone. A beat that breaks a rule (including the 8-cycle
+spacing) is still taken and keeps its position in the picture. It sets
+``STATUS.RULE_ERROR`` and counts once in ``ERROR_COUNT.RULE_BREAKS``, however
+many rules it breaks.
+
+A beat with ``picture_start`` set is the top-left block of a new picture. It
+restarts the position counters, and the configuration registers
+(``PICTURE_SIZE``, ``CTU_SIZE``) and a pending bank swap take effect from it.
+Beats before the first picture start after a core reset are ignored. Blocks of
+the previous picture whose windows have not completed are discarded.
+
+Stripes and windows
+-------------------
+
+The unit filters in stripes. A stripe runs from one ALF virtual boundary to
+the next: the boundary of CTU row ``n`` lies 4 luma rows (2 chroma rows) above
+the CTU row's bottom edge, so stripe ``n`` holds the 4 rows below the boundary
+of CTU row ``n-1`` and the rows of CTU row ``n`` above its own boundary. In the
+bottom CTU row the boundary applies only when the row is as tall as the CTU
+size. Such a row has a second stripe, its last 4 rows. A shorter bottom row
+has no boundary, and its stripe runs to the picture's bottom edge. Within a
+stripe, block rows are numbered from 0 at the top, and tile column ``c``
+covers luma columns ``4c`` to ``4c+3``. ``J`` is the number of tile columns.
+
+The window of a block is complete when every input sample that its filters
+can read has arrived. For a block in tile column ``c`` whose rows start at
+``y`` in a stripe whose last row is ``B``, this is the beat that carries row
+``min(y+6, B)`` of tile column ``min(c+1, J-1)``. Several windows can complete
+on one beat. The completing beats in steady state are:
+
+* each beat of tile column ``c+1`` completes one window of tile column ``c``,
+  except that the beat holding a stripe's last rows completes two, and the
+  beat that only carries rows for the next stripe completes none
+* in the last tile column, each beat also completes the window of the same
+  block row in that column, so that beats of the last column complete two
+  windows, and the one holding the stripe's last rows completes four
+* the beats of the first tile column of a CTU row complete no window
+
+Engine schedule
+---------------
+
+Completed windows enter the engine in the order of their completing beats.
+Windows that complete on the same beat enter in order of stripe, then block
+row, then tile column from left to right. The engine starts one block at most
+every 8 cycles. Block ``k``, whose completing beat was taken at edge ``e(k)``,
+starts at edge
+
+``s(k) = max(e(k), s(k') + 8)``
+
+where ``k'`` is the last block that started before it. Its output beat has
+``out_valid`` high at edge ``s(k) + 20``. If ``s(k) - e(k)`` would exceed 24,
+the engine has no slot for the block: it is dropped, produces no output beat,
+does not count as ``k'`` for the next block, sets ``STATUS.DROP_ERROR`` and
+counts in ``ERROR_COUNT.DROPS``. A stream that keeps the slot rules never
+drops a block.
+
+Output beats therefore follow the stripe, tile column by tile column and top
+to bottom, one tile column behind the input. The last two tile columns of a
+stripe leave interleaved, block row by block row.
+
+The latency bound counts from the completing beat. For block ``k``, let
+``w(k)`` be the number of blocks that entered the engine ahead of it and had
+not started by edge ``e(k)``. The stall-free latency ``s(k) + 20 - e(k) -
+8*w(k)`` is at most 28 for every block; with the schedule above it is 20 unless
+the engine was still busy with a block that started less than 8 cycles before
+``e(k)``. At the bottom of each stripe in the last tile column, four windows
+complete on one beat and leave 20, 28, 36 and 44 cycles after it. Two luma
+lanes take a block every 8 cycles, so no order of these four blocks brings
+all of them within 28 cycles of that beat.
+
+Resets
+------
+
+``core_rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer. Let ``R`` be the first ``core_clk`` rising edge at which
+``core_rst_n`` is high. Beats taken at edges ``R`` and ``R+1`` are ignored, and
+a beat at ``R+2`` is the first that is accepted. A core reset alone:
+
+* drops every block in flight, and ``out_valid`` is low from the first edge
+  of the reset until the first output of a new picture
+* keeps ``out_data`` unchanged
+* clears ``PICTURE_SIZE``, ``CTU_SIZE``, ``BANK``, ``STATUS`` and
+  ``ERROR_COUNT`` to their reset values, so that bank 0 is active
+* keeps the contents of both coefficient banks
+* makes AHB-Lite accesses that need the core end with an ERROR response, as
+  below
+
+``ahb_hresetn`` is the AHB-Lite HRESETn. It is sampled at ``fabric_clk``
+rising edges, like the other AHB-Lite inputs. While it is low,
+``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. An address phase at the
+first rising edge at which ``ahb_hresetn`` is high is accepted. A fabric reset
+alone:
+
+* ends any transfer in progress without a response
+* leaves the core filtering on the active bank
+* leaves the coefficient staging register undefined, so all four lanes of a
+  word must be written again
+* during a coefficient or register handshake, lets the core either complete
+  the whole access or make none of it. A partly written word never reaches
+  a bank or register.
+
+The slave sees the core's reset through a two-stage synchronizer on
+``fabric_clk``. Let ``F`` be the first ``fabric_clk`` rising edge at which
+``core_rst_n`` is high. An address phase at ``F+2`` or later is served as
+usual, and one at ``F`` or ``F+1``, or while ``core_rst_n`` is low, gets ERROR
+if it needs the core. An access that is waiting for the core when
+``core_rst_n`` falls ends with ERROR, unless the core has already acknowledged
+it, in which case it completes. Only ``ID`` needs no core.
+
+AHB-Lite slave
+--------------
+
+The slave takes an address phase when ``ahb_hsel``, ``ahb_hready`` and
+``ahb_htrans[1]`` are high. IDLE and BUSY transfers get a zero-wait OKAY.
+Accesses must be 32 bits wide and word aligned.
+
+.. list-table:: Responses
+   :header-rows: 1
+
+   * - Access
+     - Response
+   * - ``ahb_hsize`` other than 2 (word)
+     - ERROR
+   * - ``ahb_haddr[1:0]`` not zero
+     - ERROR
+   * - Address not in the register map
+     - ERROR
+   * - Write to a read-only register, read of the coefficient window
+     - ERROR
+   * - Access that needs the core while it is in reset
+     - ERROR
+   * - Read of ``ID``, write of a coefficient lane 0 to 2
+     - OKAY, no wait state
+   * - Other reads and writes
+     - OKAY after wait states, while the access crosses into the core domain
+
+An ERROR response takes two cycles, with ``ahb_hreadyout`` low in the first and
+high in the second, and ``ahb_hresp`` high in both. A failed write changes
+nothing. Reserved register bits read as zero, and writes to them are ignored.
+
+Each access that needs the core crosses with a four-phase request and
+acknowledge handshake. One access is in flight at a time, and a later
+access waits in its data phase until the earlier one is done.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - ``0x0000``
+     - ``ID``
+     - RO
+     - ``0x414C4601``
+     - Unit identifier
+   * - ``0x0004``
+     - ``PICTURE_SIZE``
+     - RW
+     - 0
+     - ``[9:0]`` width / 8 - 1, ``[25:16]`` height / 8 - 1
+   * - ``0x0008``
+     - ``CTU_SIZE``
+     - RW
+     - 0
+     - ``[1:0]`` CTU size: 0 is 32, 1 is 64, 2 and 3 are 128
+   * - ``0x000C``
+     - ``BANK``
+     - RW
+     - 0
+     - ``[0]`` active bank (RO), ``[1]`` swap pending (write 1 to request, writing 0 has no effect), ``[2]`` old bank still read (RO)
+   * - ``0x0010``
+     - ``STATUS``
+     - RW1C
+     - 0
+     - ``[0]`` ``RULE_ERROR``, ``[1]`` ``DROP_ERROR``. Writing 1 to a bit clears it and its count.
+   * - ``0x0014``
+     - ``ERROR_COUNT``
+     - RO
+     - 0
+     - ``[15:0]`` ``RULE_BREAKS``, ``[31:16]`` ``DROPS``, each saturating at 65535
+   * - ``0x1000`` to ``0x1FFC``
+     - ``COEF``
+     - WO
+     - 
+     - Coefficient window: lane ``k`` of word ``w`` at ``0x1000 + 16*w + 4*k``
+
+The configuration registers ``PICTURE_SIZE`` and ``CTU_SIZE`` are read by the
+core at each picture-start beat, so a write during a picture applies to the
+next one.
+
+When a rule break or a drop happens in the same cycle as a write that clears
+its bit, the bit stays set and the count becomes 1.
+
+Coefficient banks
+-----------------
+
+The core reads the active bank, and software writes the other one. A 128-bit
+word is written as four 32-bit lanes, lane 0 holding bits 31 to 0. Lanes 0 to
+2 go to a staging register in the fabric domain. The write of lane 3 takes
+the word address from its own address and sends the whole staged word to the
+inactive bank. Lanes can be written in any order, and a lane that is not
+written again keeps its staged value.
+
+After a core reset bank 0 is active, so software writes bank 1 and requests
+a swap before the first picture. Writing 1 to ``BANK[1]`` requests a swap. The first picture-start beat that the
+core accepts after the request swaps the banks, and blocks of that picture
+read the new active bank. The old bank stays busy (``BANK[2]``) until no block
+of the earlier picture is waiting for or in the engine. From a swap request
+until the old bank is free, a write of lane 3 is held with wait states. Every
+block carries the bank it reads through the pipeline.
+
+.. list-table:: Coefficient store words
+   :header-rows: 1
+
+   * - Words
+     - Contents
+   * - 0 to 174
+     - APS luma sets 16 to 22: set ``s``, class ``k`` at word ``25*(s-16) + k``
+   * - 175 to 238
+     - The 64 fixed filters, filter ``f`` at word ``175 + f``
+   * - 239 to 246
+     - Chroma alternative ``a`` at word ``239 + a``
+   * - 247 to 250
+     - CC-ALF Cb filter ``f`` (1 to 4) at word ``246 + f``
+   * - 251 to 254
+     - CC-ALF Cr filter ``f`` (1 to 4) at word ``250 + f``
+   * - 255
+     - Not used
+
+A luma word holds 12 coefficients as signed 8-bit values, coefficient ``i`` in
+bits ``[8i+7:8i]``, and 12 clipping indices of 2 bits, index ``i`` in bits
+``[97+2i:96+2i]``. A chroma word holds 6 coefficients in bits 47 to 0 and 6
+clipping indices in bits 59 to 48, laid out the same way. A CC-ALF word holds
+7 coefficients of 4 bits, coefficient ``i`` in bits ``[4i+3:4i]``: bit 3 is the
+sign and bits 2 to 0 a code ``m``, giving 0 for ``m = 0`` and ``2^(m-1)``
+otherwise. Unused bits are ignored. A block of fixed set ``s`` and class ``k``
+reads fixed filter ``AlfClassToFiltMap[s][k]`` of H.266, which the unit holds
+as a constant table.
+
+Measured figures
+----------------
+
+The sustained workload run of the testbench reports the mean interval between
+output beats in steady state (at most 8 cycles), the largest stall-free
+latency (at most 28 cycles) and the largest latency including waits. Steady
+state is the output of tile columns 1 to ``J-2`` in CTU rows other than the
+first and the bottom one, where the slot rules add no gaps.

@@ -1,0 +1,441 @@
+Design plan
+===========
+
+Design overview
+---------------
+
+``vvc_alf`` is the in-loop filter stage that follows deblocking and SAO in the
+video decoder. It receives 10-bit 4:2:0 samples as a stream of 4x4 luma
+blocks, each with its 2x2 Cb and 2x2 Cr blocks and the side information of its
+CTB, and it returns every block after the adaptive loop filter (ALF) and the
+cross-component adaptive loop filter (CC-ALF) of ITU-T H.266, Versatile video
+coding. The unit holds the rows that the filters need in stripes bounded by
+the ALF virtual boundaries, classifies each 4x4 luma block into one of 25
+classes and four transposes, filters luma with the 7x7 clipped diamond in two
+lanes and chroma with the 5x5 clipped diamond in one lane that alternates Cb
+and Cr, and adds the CC-ALF correction to each chroma sample. Coefficients are
+read per block from a ping-pong coefficient store that software writes over
+AHB-Lite. The ports, the stream order, the engine schedule and the registers
+are given in the interface specification. The arithmetic below is bit-exact,
+and the reference model in ``model/`` implements it.
+
+Filter arithmetic
+-----------------
+
+The arithmetic is that of ITU-T H.266, the adaptive loop filter process, for
+10-bit 4:2:0 video. ``W`` and ``H`` are the picture width and height in luma
+samples and ``C`` is the CTU size (CtbSizeY in H.266). The chroma planes are
+``W/2`` by ``H/2`` and a chroma CTB is ``C/2`` square. ``Clip3(a, b, v)``
+limits ``v`` to the range ``a`` to ``b``, and ``>>`` is an arithmetic shift of
+a two's complement value, which rounds towards minus infinity. Sums are exact.
+The filter sums fit in 24 bits signed, and the products of the direction
+decision need 32 bits unsigned.
+
+Every filter reads the input samples of the block's neighbourhood, never
+filtered ones. ``R(x, y)`` below is the input luma sample read through the
+padding rules of the block being filtered, and ``Rc(x, y)`` the input sample
+of the chroma component being filtered, read the same way in chroma
+coordinates.
+
+Virtual boundaries and stripes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ALF virtual boundary of CTU row ``n`` lies above luma row ``n*C + C - 4``
+and above chroma row ``(n*C + C)/2 - 2``. It applies to every CTU row except a
+bottom CTU row for which ``H - n*C <= C - 4``. This is applyAlfLineBufBoundary
+of H.266, the coding tree block filtering process for luma samples. Because
+heights are multiples of 8, a bottom CTU row has the boundary exactly when it
+is as tall as the CTU size.
+
+The boundaries that apply cut the picture into stripes. A stripe runs from
+one boundary, or the picture's top row, to the row above the next boundary, or
+the picture's bottom row. Every block lies in one stripe, and no filter of a
+block reads a row of another stripe.
+
+In the formulas below ``y`` is a luma row counted from the top of the block's
+CTB (0 to ``C - 1``) and ``yc`` a chroma row counted from the top of the
+chroma CTB. The virtual-boundary cases apply only in a CTB whose CTU row has
+the boundary. Elsewhere the "otherwise" rows of the tables hold.
+
+Padding
+~~~~~~~
+
+A read of luma sample ``(x, y)`` by a block whose CTB has its top-left sample
+at ``(xCtb, yCtb)`` returns the input sample at the position given by these
+steps, in this order:
+
+1. Picture edges: ``x = Clip3(0, W - 1, x)`` and ``y = Clip3(0, H - 1, y)``.
+2. Stripe: ``y`` is limited to the first and last rows of the block's stripe.
+3. CTB edges: with ``edge_left`` set, ``x = max(x, xCtb)``. With
+   ``edge_right`` set, ``x = min(x, xCtb + C - 1)``. With ``edge_top`` set,
+   ``y = max(y, yCtb)``. With ``edge_bottom`` set, ``y = min(y, yCtb + C - 1)``.
+4. Slice corners: with ``corner_top_left`` set, a position with ``x < xCtb``
+   and ``y < yCtb`` takes ``x = xCtb``. With ``corner_bottom_right`` set, a
+   position with ``x >= xCtb + C`` and ``y >= yCtb + C`` takes
+   ``x = xCtb + C - 1``. The row is kept, so the sample comes from the CTB's
+   own first or last column in the same row.
+
+The flags are those of the block's own side information, and the rules follow
+H.266, the ALF boundary position derivation process and the ALF sample
+padding process. Step 2 gives the row padding of the classification at the
+virtual boundary. The filters themselves never reach across a boundary,
+because their row offsets are reduced as given below. In a stream that H.266
+can produce a corner flag is set only where the two CTB edges that meet at
+that corner are not flagged. The order above still defines the result for any
+combination.
+
+Chroma reads follow the same steps in chroma coordinates, with ``W/2``,
+``H/2``, the stripe's chroma rows, ``xCtb/2``, ``yCtb/2`` and ``C/2`` in place
+of ``W``, ``H``, the stripe's luma rows, ``xCtb``, ``yCtb`` and ``C``. The
+luma reads of CC-ALF follow the luma steps for the chroma block's CTB.
+
+Luma classification
+~~~~~~~~~~~~~~~~~~~
+
+Each 4x4 luma block with top-left sample ``(x0, y0)`` gets a class
+``filtIdx`` (0 to 24) and a transpose ``transposeIdx`` (0 to 3), as in H.266,
+the derivation process for ALF transpose and filter index for luma samples.
+The Laplacians are taken at the positions ``(x0 + i, y0 + j)`` for ``i`` from
+-2 to 5 and ``j`` from ``minY`` to ``maxY`` where ``i`` and ``j`` are both
+even or both odd, which is one position in two in each row:
+
+* ``V = |2R(x, y) - R(x, y - 1) - R(x, y + 1)|``
+* ``H = |2R(x, y) - R(x - 1, y) - R(x + 1, y)|``
+* ``D0 = |2R(x, y) - R(x - 1, y - 1) - R(x + 1, y + 1)|``
+* ``D1 = |2R(x, y) - R(x + 1, y - 1) - R(x - 1, y + 1)|``
+
+``sumV``, ``sumH``, ``sumD0`` and ``sumD1`` are their sums over those
+positions. Next to the virtual boundary the block uses six rows instead of
+eight and its activity is scaled up to match:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block row ``y0 - yCtb``
+     - ``minY``
+     - ``maxY``
+     - ``ac``
+   * - ``C - 8`` (last block above the boundary)
+     - -2
+     - 3
+     - 96
+   * - ``C - 4`` (first block below the boundary)
+     - 0
+     - 5
+     - 96
+   * - otherwise
+     - -2
+     - 5
+     - 64
+
+The rows that these Laplacians read across the boundary (row ``C - 4`` for the
+block above, row ``C - 5`` for the block below) are replaced by the nearest
+row of the block's own stripe through padding step 2.
+
+Activity:
+
+* ``A = Clip3(0, 15, ((sumV + sumH) * ac) >> 14)``
+* ``avgVar = varTab[A]`` with ``varTab`` = 0, 1, 2, 2, 2, 2, 2, 3, 3, 3, 3, 3,
+  3, 3, 3, 4
+
+Direction:
+
+* if ``sumV > sumH``: ``hv1 = sumV``, ``hv0 = sumH``, ``dirHV = 1``, else
+  ``hv1 = sumH``, ``hv0 = sumV``, ``dirHV = 3``
+* if ``sumD0 > sumD1``: ``d1 = sumD0``, ``d0 = sumD1``, ``dirD = 0``, else
+  ``d1 = sumD1``, ``d0 = sumD0``, ``dirD = 2``
+* if ``d1 * hv0 > hv1 * d0``: ``hvd1 = d1``, ``hvd0 = d0``, ``dir1 = dirD``,
+  ``dir2 = dirHV``, else ``hvd1 = hv1``, ``hvd0 = hv0``, ``dir1 = dirHV``,
+  ``dir2 = dirD``
+* ``dirS = 2`` if ``2 * hvd1 > 9 * hvd0``, else ``dirS = 1`` if
+  ``hvd1 > 2 * hvd0``, else ``dirS = 0``
+
+Class and transpose:
+
+* ``filtIdx = avgVar`` when ``dirS = 0``, else
+  ``filtIdx = avgVar + 5 * (2 * (dir1 & 1) + dirS)``
+* ``transposeIdx = transposeTable[2 * dir1 + (dir2 >> 1)]`` with
+  ``transposeTable`` = 0, 1, 0, 2, 2, 3, 1, 3
+
+Filter coefficients and transposes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A luma filter has 12 coefficients ``F[0..11]`` and 12 clipping indices
+``K[0..11]``, read from the coefficient word of the block's set and class
+(interface specification, Coefficient banks). The transpose permutes both.
+Tap ``k`` of the filter uses coefficient ``f[k] = F[idx[k]]`` and clipping
+value ``c[k] = AlfClip[K[idx[k]]]``:
+
+.. list-table:: Transpose index tables ``idx[k]``
+   :header-rows: 1
+
+   * - ``transposeIdx``
+     - ``idx[0]`` to ``idx[11]``
+   * - 0
+     - 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11
+   * - 1
+     - 9, 4, 10, 8, 1, 5, 11, 7, 3, 0, 2, 6
+   * - 2
+     - 0, 3, 2, 1, 8, 7, 6, 5, 4, 9, 10, 11
+   * - 3
+     - 9, 8, 10, 4, 3, 7, 11, 5, 1, 0, 2, 6
+
+Chroma filters have 6 coefficients and 6 clipping indices and are not
+transposed.
+
+The clipping value for 10-bit samples is given by the clipping index as in
+H.266, the adaptive loop filter data semantics:
+
+.. list-table:: AlfClip for 10-bit samples
+   :header-rows: 1
+
+   * - Clipping index
+     - 0
+     - 1
+     - 2
+     - 3
+   * - ``AlfClip``
+     - 1024
+     - 128
+     - 32
+     - 8
+
+Index 0 never clips a difference of 10-bit samples, which makes the filter
+linear.
+
+Luma filter
+~~~~~~~~~~~
+
+Each luma sample ``(x, y)`` of a filtered block, with ``curr = R(x, y)``, is
+filtered as in H.266, the coding tree block filtering process for luma
+samples. With ``g(k, a, b) = Clip3(-c[k], c[k], a - curr) + Clip3(-c[k], c[k],
+b - curr)`` the sum over the 7x7 diamond is::
+
+  sum = f[0]  * g(0,  R(x,     y + r3), R(x,     y - r3))
+      + f[1]  * g(1,  R(x + 1, y + r2), R(x - 1, y - r2))
+      + f[2]  * g(2,  R(x,     y + r2), R(x,     y - r2))
+      + f[3]  * g(3,  R(x - 1, y + r2), R(x + 1, y - r2))
+      + f[4]  * g(4,  R(x + 2, y + r1), R(x - 2, y - r1))
+      + f[5]  * g(5,  R(x + 1, y + r1), R(x - 1, y - r1))
+      + f[6]  * g(6,  R(x,     y + r1), R(x,     y - r1))
+      + f[7]  * g(7,  R(x - 1, y + r1), R(x + 1, y - r1))
+      + f[8]  * g(8,  R(x - 2, y + r1), R(x + 2, y - r1))
+      + f[9]  * g(9,  R(x + 3, y),      R(x - 3, y))
+      + f[10] * g(10, R(x + 2, y),      R(x - 2, y))
+      + f[11] * g(11, R(x + 1, y),      R(x - 1, y))
+
+  out = Clip3(0, 1023, curr + ((sum + round) >> shift))
+
+The row offsets ``r1``, ``r2`` and ``r3`` shrink symmetrically next to the
+virtual boundary, so that neither tap of a pair crosses it, and the two rows
+that touch the boundary use the reduced rounding:
+
+.. list-table:: Luma row offsets (y counted from the top of the CTB)
+   :header-rows: 1
+
+   * - Row ``y``
+     - ``r1``
+     - ``r2``
+     - ``r3``
+     - ``shift``
+     - ``round``
+   * - ``C - 5`` or ``C - 4``
+     - 0
+     - 0
+     - 0
+     - 10
+     - 512
+   * - ``C - 6`` or ``C - 3``
+     - 1
+     - 1
+     - 1
+     - 7
+     - 64
+   * - ``C - 7`` or ``C - 2``
+     - 1
+     - 2
+     - 2
+     - 7
+     - 64
+   * - otherwise
+     - 1
+     - 2
+     - 3
+     - 7
+     - 64
+
+Chroma filter
+~~~~~~~~~~~~~
+
+Each Cb or Cr sample ``(x, y)`` of a filtered block, with ``curr = Rc(x, y)``,
+is filtered with the 6 coefficients and clipping values of the CTB's
+alternative for that component, as in H.266, the coding tree block filtering
+process for chroma samples::
+
+  sum = f[0] * g(0, Rc(x,     y + r2), Rc(x,     y - r2))
+      + f[1] * g(1, Rc(x + 1, y + r1), Rc(x - 1, y - r1))
+      + f[2] * g(2, Rc(x,     y + r1), Rc(x,     y - r1))
+      + f[3] * g(3, Rc(x - 1, y + r1), Rc(x + 1, y - r1))
+      + f[4] * g(4, Rc(x + 2, y),      Rc(x - 2, y))
+      + f[5] * g(5, Rc(x + 1, y),      Rc(x - 1, y))
+
+  out = Clip3(0, 1023, curr + ((sum + round) >> shift))
+
+.. list-table:: Chroma row offsets (yc counted from the top of the chroma CTB)
+   :header-rows: 1
+
+   * - Row ``yc``
+     - ``r1``
+     - ``r2``
+     - ``shift``
+     - ``round``
+   * - ``C/2 - 3`` or ``C/2 - 2``
+     - 0
+     - 0
+     - 10
+     - 512
+   * - ``C/2 - 4`` or ``C/2 - 1``
+     - 1
+     - 1
+     - 7
+     - 64
+   * - otherwise
+     - 1
+     - 2
+     - 7
+     - 64
+
+Cross-component filter
+~~~~~~~~~~~~~~~~~~~~~~
+
+CC-ALF corrects each chroma sample ``(x, y)`` from the input luma around its
+co-located luma sample ``(xL, yL) = (2x, 2y)``, as in H.266, the
+cross-component filtering process. The filter is a 3x4 diamond of 8 taps with
+7 coefficients ``f[0..6]`` that act on differences from the centre sample
+``L0 = R(xL, yL)``::
+
+  sum = f[0] * (R(xL,     yL + m1) - L0)
+      + f[1] * (R(xL - 1, yL)      - L0)
+      + f[2] * (R(xL + 1, yL)      - L0)
+      + f[3] * (R(xL - 1, yL + p1) - L0)
+      + f[4] * (R(xL,     yL + p1) - L0)
+      + f[5] * (R(xL + 1, yL + p1) - L0)
+      + f[6] * (R(xL,     yL + p2) - L0)
+
+  delta = Clip3(-512, 511, (sum + 64) >> 7)
+  out   = Clip3(0, 1023, base + delta)
+
+Coefficient ``f[i]`` is decoded from its 4-bit code (interface specification,
+Coefficient banks), which gives the values 0 and plus or minus 1, 2, 4, 8, 16,
+32 and 64, so the multiplications are shifts.
+
+The luma rows of the diamond are clamped at the virtual boundary. ``yL`` is
+always even in 4:2:0, so only two rows next to the boundary differ from the
+usual offsets:
+
+.. list-table:: CC-ALF luma row offsets (yL counted from the top of the CTB)
+   :header-rows: 1
+
+   * - Row ``yL``
+     - ``m1``
+     - ``p1``
+     - ``p2``
+   * - ``C - 4`` (first row below the boundary)
+     - 0
+     - 0
+     - 0
+   * - ``C - 6``
+     - -1
+     - 1
+     - 1
+   * - otherwise
+     - -1
+     - 1
+     - 2
+
+``base`` is the ALF-filtered chroma sample when ALF is on for that component
+in the CTB, and the unfiltered input sample when it is off. CC-ALF always
+reads unfiltered luma.
+
+Filter sets and enables
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each block is filtered with the side information of its own beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Component
+     - Filtered when
+     - Coefficients
+   * - Luma
+     - ``luma_enable`` is set and ``luma_set`` is at most 22
+     - class filter of ``luma_set``, transposed
+   * - Cb, Cr
+     - ``cb_enable`` or ``cr_enable`` is set
+     - alternative ``cb_alt`` or ``cr_alt``
+   * - CC-ALF for Cb, Cr
+     - ``cc_cb_filter`` or ``cc_cr_filter`` is 1 to 4
+     - that CC-ALF filter of the component
+
+A component that is not filtered leaves with its input samples, except that
+the CC-ALF correction is still added to a chroma component whose ALF is off.
+
+Luma sets 16 to 22 are APS sets, each with its own filter for every class. Sets
+0 to 15 are the fixed sets of H.266. A block of fixed set ``s`` and class
+``k`` uses fixed filter ``AlfClassToFiltMap[s][k]``, as in H.266, the adaptive
+loop filter data semantics. The class map is a constant table in the RTL. The
+64 fixed filters themselves (AlfFixFiltCoeff in the same clause) are not held
+in the RTL: software loads their coefficients into words 175 to 238 of the
+coefficient bank, filter ``f`` at word ``175 + f``, with every clipping index
+0.
+
+.. csv-table:: AlfClassToFiltMap, fixed set by class
+   :header: "Set", "0", "1", "2", "3", "4", "5", "6", "7", "8", "9", "10", "11", "12", "13", "14", "15", "16", "17", "18", "19", "20", "21", "22", "23", "24"
+   :stub-columns: 1
+
+   0, 8, 2, 2, 2, 3, 4, 53, 9, 9, 52, 4, 4, 5, 9, 2, 8, 10, 9, 1, 3, 39, 39, 10, 9, 52
+   1, 11, 12, 13, 14, 15, 30, 11, 17, 18, 19, 16, 20, 20, 4, 53, 21, 22, 23, 14, 25, 26, 26, 27, 28, 10
+   2, 16, 12, 31, 32, 14, 16, 30, 33, 53, 34, 35, 16, 20, 4, 7, 16, 21, 36, 18, 19, 21, 26, 37, 38, 39
+   3, 35, 11, 13, 14, 43, 35, 16, 4, 34, 62, 35, 35, 30, 56, 7, 35, 21, 38, 24, 40, 16, 21, 48, 57, 39
+   4, 11, 31, 32, 43, 44, 16, 4, 17, 34, 45, 30, 20, 20, 7, 5, 21, 22, 46, 40, 47, 26, 48, 63, 58, 10
+   5, 12, 13, 50, 51, 52, 11, 17, 53, 45, 9, 30, 4, 53, 19, 0, 22, 23, 25, 43, 44, 37, 27, 28, 10, 55
+   6, 30, 33, 62, 51, 44, 20, 41, 56, 34, 45, 20, 41, 41, 56, 5, 30, 56, 38, 40, 47, 11, 37, 42, 57, 8
+   7, 35, 11, 23, 32, 14, 35, 20, 4, 17, 18, 21, 20, 20, 20, 4, 16, 21, 36, 46, 25, 41, 26, 48, 49, 58
+   8, 12, 31, 59, 59, 3, 33, 33, 59, 59, 52, 4, 33, 17, 59, 55, 22, 36, 59, 59, 60, 22, 36, 59, 25, 55
+   9, 31, 25, 15, 60, 60, 22, 17, 19, 55, 55, 20, 20, 53, 19, 55, 22, 46, 25, 43, 60, 37, 28, 10, 55, 52
+   10, 12, 31, 32, 50, 51, 11, 33, 53, 19, 45, 16, 4, 4, 53, 5, 22, 36, 18, 25, 43, 26, 27, 27, 28, 10
+   11, 5, 2, 44, 52, 3, 4, 53, 45, 9, 3, 4, 56, 5, 0, 2, 5, 10, 47, 52, 3, 63, 39, 10, 9, 52
+   12, 12, 34, 44, 44, 3, 56, 56, 62, 45, 9, 56, 56, 7, 5, 0, 22, 38, 40, 47, 52, 48, 57, 39, 10, 9
+   13, 35, 11, 23, 14, 51, 35, 20, 41, 56, 62, 16, 20, 41, 56, 7, 16, 21, 38, 24, 40, 26, 26, 42, 57, 39
+   14, 33, 34, 51, 51, 52, 41, 41, 34, 62, 0, 41, 41, 56, 7, 5, 56, 38, 38, 40, 44, 37, 42, 57, 39, 10
+   15, 16, 31, 32, 15, 60, 30, 4, 17, 19, 25, 22, 20, 4, 53, 19, 21, 22, 46, 25, 55, 26, 48, 63, 58, 55
+
+Data flow in stripes
+--------------------
+
+The input arrives in CTU order, tile column by tile column (interface
+specification, Stream order), while the filters need rows above and below each
+block. The unit therefore works in stripes. The rows of a stripe that belong
+to the CTU row above, the four rows below its virtual boundary, wait in the
+luma and chroma line stores from the time they arrive until the tile column
+below them arrives. The rows of the current CTU row wait in the stripe
+buffers, a ring of three tile columns, so that a block's window holds the tile
+column before it, its own and the one after it. The bottom CTU row of a
+picture whose height is a multiple of the CTU size has a second stripe of four
+rows, which is held in a four-row extension of each ring slot because no later
+CTU row carries it through the line store.
+
+A block is filtered once its window is complete, which happens on the beat
+named in the interface specification, section Stripes and windows. The
+completed windows then enter the filter engine in the order and at the start
+edges given in the interface specification, section Engine schedule. The
+engine takes one block per slot of eight cycles, in which the classifier and
+the two luma lanes take the block's 16 luma samples two at a time, the chroma
+lane filters its four Cb and four Cr samples, and CC-ALF adds its corrections.
+The five coefficient words of the block (luma class filter, Cb and Cr
+alternatives, CC-ALF Cb and Cr filters) are read from the block's bank and
+carry through the pipeline with the block, so that neighbouring blocks of
+different CTBs never share filter registers. The output beat leaves with the
+filtered samples and the block's own side information at the edge that the
+engine schedule gives.
