@@ -378,7 +378,10 @@ nothing. Reserved register bits read as zero, and writes to them are ignored.
 
 Each access that needs the core crosses with a four-phase request and
 acknowledge handshake. One access is in flight at a time, and a later
-access waits in its data phase until the earlier one is done.
+access waits in its data phase until the earlier one is done. The number of
+wait states is not fixed. The first access that needs the core after either
+reset waits longer, until the acknowledge of an abandoned request has been
+seen low for eight fabric cycles.
 
 Register map
 ------------
@@ -447,7 +450,8 @@ written again keeps its staged value.
 After a core reset bank 0 is active, so software writes bank 1 and requests
 a swap before the first picture. Writing 1 to ``BANK[1]`` requests a swap. The first picture-start beat that the
 core accepts after the request swaps the banks, and blocks of that picture
-read the new active bank. The old bank stays busy (``BANK[2]``) until no block
+read the new active bank. A request that reaches the core at the edge that
+accepts a picture-start beat stays pending for the next picture. The old bank stays busy (``BANK[2]``) until no block
 of the earlier picture is waiting for or in the engine. From a swap request
 until the old bank is free, a write of lane 3 is held with wait states. Every
 block carries the bank it reads through the pipeline.

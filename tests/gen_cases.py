@@ -435,7 +435,12 @@ CASES = {
 def main():
     parser = argparse.ArgumentParser(description="write the testbench cases into tests/cases")
     parser.add_argument("cases", nargs="*", help="case names, all when none is given")
-    names = parser.parse_args().cases or list(CASES)
+    parser.add_argument("--out", type=pathlib.Path, help="folder to write into instead of tests/cases")
+    arguments = parser.parse_args()
+    names = arguments.cases or list(CASES)
+    if arguments.out is not None:
+        global CASES_DIR
+        CASES_DIR = arguments.out.resolve()
     unknown = [name for name in names if name not in CASES]
     if unknown:
         parser.error(f"unknown case {' '.join(unknown)}")

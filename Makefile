@@ -1,0 +1,33 @@
+SIGNOFF_CONFIG := signoff/vvc_alf.toml
+SIGNOFF_OUT    := build/signoff
+
+.PHONY: all cases check-cases model-test bench mutants early ci signoff
+
+all: place-timing
+
+include flow/flow.mk
+
+# reference model and bench cases
+cases:
+	python3 tests/gen_cases.py
+
+check-cases:
+	python3 tests/gen_cases.py --out build/cases
+	diff -r tests/cases build/cases
+
+model-test:
+	python3 model/test_model.py
+
+# sign-off command, one output folder per partial run
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/4_place.odb --out $(SIGNOFF_OUT)/early
+
+# every landing
+ci:
+	scripts/ci.sh

@@ -1,0 +1,113 @@
+module alf_regs (
+  input  logic         fabric_clk,
+  input  logic         core_clk,
+  input  logic         core_rst_n_raw,
+  input  logic         core_rst_n,
+  input  logic         ahb_hresetn,
+  input  logic         ahb_hsel,
+  input  logic [15:0]  ahb_haddr,
+  input  logic [1:0]   ahb_htrans,
+  input  logic         ahb_hwrite,
+  input  logic [2:0]   ahb_hsize,
+  input  logic [31:0]  ahb_hwdata,
+  input  logic         ahb_hready,
+  output logic         ahb_hreadyout,
+  output logic [31:0]  ahb_hrdata,
+  output logic         ahb_hresp,
+  output logic [9:0]   cfg_width8_m1,
+  output logic [9:0]   cfg_height8_m1,
+  output logic [1:0]   cfg_ctu_size,
+  output logic         coef_wr_valid,
+  output logic [7:0]   coef_wr_addr,
+  output logic [127:0] coef_wr_data,
+  output logic         coef_wr_bank,
+  output logic         bank_active,
+  output logic         bank_for_picture,
+  input  logic         picture_start,
+  input  logic [1:0]   bank_inflight,
+  input  logic         rule_break,
+  input  logic         drop
+);
+
+  logic         core_running;
+  logic         request;
+  logic         request_sync;
+  logic         request_coef;
+  logic         request_write;
+  logic [7:0]   request_address;
+  logic [127:0] request_data;
+  logic         acknowledge;
+  logic         acknowledge_sync;
+  logic         response_error;
+  logic [31:0]  response_data;
+
+  // crossings
+  alf_sync u_core_running_sync (
+    .clk (fabric_clk),
+    .d   (core_rst_n_raw),
+    .q   (core_running)
+  );
+
+  alf_sync u_request_sync (
+    .clk (core_clk),
+    .d   (request),
+    .q   (request_sync)
+  );
+
+  alf_sync u_acknowledge_sync (
+    .clk (fabric_clk),
+    .d   (acknowledge),
+    .q   (acknowledge_sync)
+  );
+
+  alf_ahb_slave u_slave (
+    .fabric_clk      (fabric_clk),
+    .ahb_hresetn     (ahb_hresetn),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hrdata      (ahb_hrdata),
+    .ahb_hresp       (ahb_hresp),
+    .core_running    (core_running),
+    .request         (request),
+    .request_coef    (request_coef),
+    .request_write   (request_write),
+    .request_address (request_address),
+    .request_data    (request_data),
+    .acknowledge     (acknowledge_sync),
+    .response_error  (response_error),
+    .response_data   (response_data)
+  );
+
+  alf_regs_core u_core (
+    .clk              (core_clk),
+    .rst_n            (core_rst_n),
+    .request          (request_sync),
+    .request_coef     (request_coef),
+    .request_write    (request_write),
+    .request_address  (request_address),
+    .request_data     (request_data),
+    .acknowledge      (acknowledge),
+    .response_error   (response_error),
+    .response_data    (response_data),
+    .cfg_width8_m1    (cfg_width8_m1),
+    .cfg_height8_m1   (cfg_height8_m1),
+    .cfg_ctu_size     (cfg_ctu_size),
+    .coef_wr_valid    (coef_wr_valid),
+    .coef_wr_addr     (coef_wr_addr),
+    .coef_wr_data     (coef_wr_data),
+    .coef_wr_bank     (coef_wr_bank),
+    .bank_active      (bank_active),
+    .bank_for_picture (bank_for_picture),
+    .picture_start    (picture_start),
+    .bank_inflight    (bank_inflight),
+    .rule_break       (rule_break),
+    .drop             (drop)
+  );
+
+endmodule
