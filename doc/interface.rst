@@ -292,6 +292,12 @@ does not count as ``k'`` for the next block, sets ``STATUS.DROP_ERROR`` and
 counts in ``ERROR_COUNT.DROPS``. A stream that keeps the slot rules never
 drops a block.
 
+A broken rule can leave the engine with rows that were overwritten before
+their window started. The sample values of every output beat of a picture in
+which a beat broke a rule are therefore not specified. Their edges, the drops
+and the counters follow the rules above, and the next picture is filtered
+exactly.
+
 Output beats therefore follow the stripe, tile column by tile column and top
 to bottom, one tile column behind the input. The last two tile columns of a
 stripe leave interleaved, block row by block row.
@@ -343,7 +349,8 @@ The slave sees the core's reset through a two-stage synchronizer on
 usual, and one at ``F`` or ``F+1``, or while ``core_rst_n`` is low, gets ERROR
 if it needs the core. An access that is waiting for the core when
 ``core_rst_n`` falls ends with ERROR, unless the core has already acknowledged
-it, in which case it completes. Only ``ID`` needs no core.
+it, in which case it completes. Reads of ``ID`` and writes of coefficient
+lanes 0 to 2 need no core, so they are served during a core reset.
 
 AHB-Lite slave
 --------------

@@ -1,0 +1,356 @@
+module alf_classify (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             in_valid,
+  input  logic [99:0][9:0] window,
+  input  logic [1:0]       vb_mode,
+  output logic             out_valid,
+  output logic [4:0]       class_idx,
+  output logic [1:0]       transpose
+);
+
+  // Sums of 32 Laplacians of at most 2046 fit in 16 bits. Differences of two sums are taken
+  // modulo 2^17, where bit 16 is their sign.
+  localparam int WIDTH = 17;
+  localparam int FIRST_ROWS = 7;
+
+  // corrections 0 and 1 form an extra row, the next ones fill the slots of the first tree and
+  // the last ones wait for the second tree
+  localparam int FIRST_SLOTS = 33 - FIRST_ROWS;
+  localparam int LATE_CORRECTIONS = 30 - FIRST_SLOTS;
+
+  localparam int VERTICAL = 0;
+  localparam int HORIZONTAL = 1;
+  localparam int DIAGONAL0 = 2;
+  localparam int DIAGONAL1 = 3;
+
+  // |2 * middle - first - second| as a sign and the magnitude in ones' complement, so that the
+  // true magnitude is the returned value plus the sign
+  function automatic logic [11:0] laplacian(logic [9:0] middle, logic [9:0] first, logic [9:0] second);
+    logic [11:0] difference;
+    difference = {1'b0, middle, 1'b0} - {2'b00, first} - {2'b00, second};
+    return {difference[11], difference[10:0] ^ {11{difference[11]}}};
+  endfunction
+
+  // Laplacians and first compression levels
+  logic                                  group_enable [4];
+  logic [3:0][31:0][WIDTH-1:0]           magnitude;
+  logic [3:0][31:0]                      negative;
+  logic [3:0][FIRST_ROWS-1:0][WIDTH-1:0] first_sums;
+  logic [3:0][FIRST_ROWS-1:0][WIDTH-1:0] stage1_rows;
+  logic [3:0][LATE_CORRECTIONS-1:0]      stage1_negative;
+  logic                                  stage1_scaled;
+
+  // the block next to a virtual boundary leaves out the two rows on the far side of it
+  assign group_enable[0] = vb_mode != 2'd2;
+  assign group_enable[1] = 1'b1;
+  assign group_enable[2] = 1'b1;
+  assign group_enable[3] = vb_mode != 2'd1;
+
+  // positions of equal row and column parity in window rows and columns 1 to 8
+  for (genvar position = 0; position < 32; position++) begin : site
+    localparam int ROW = 1 + position / 4;
+    localparam int COLUMN = 2 * (position % 4) + 2 - ROW % 2;
+    localparam int CENTER = 10 * ROW + COLUMN;
+    logic [3:0][11:0] value;
+
+    assign value[VERTICAL] = laplacian(window[CENTER], window[CENTER-10], window[CENTER+10]);
+    assign value[HORIZONTAL] = laplacian(window[CENTER], window[CENTER-1], window[CENTER+1]);
+    assign value[DIAGONAL0] = laplacian(window[CENTER], window[CENTER-11], window[CENTER+11]);
+    assign value[DIAGONAL1] = laplacian(window[CENTER], window[CENTER-9], window[CENTER+9]);
+
+    for (genvar direction = 0; direction < 4; direction++) begin : masked
+      assign magnitude[direction][position] = group_enable[position/8] ? WIDTH'(value[direction][10:0]) : '0;
+      assign negative[direction][position] = group_enable[position/8] & value[direction][11];
+    end
+  end
+
+  // The ones' complement corrections go into the free carry bits of the trees. Two of them form
+  // an extra two-bit row, because the trees have one slot too few for 32 corrections.
+  for (genvar direction = 0; direction < 4; direction++) begin : first_tree
+    logic [32:0][WIDTH-1:0] rows;
+
+    assign rows[31:0] = magnitude[direction];
+    assign rows[32][1] = negative[direction][0] & negative[direction][1];
+    assign rows[32][0] = negative[direction][0] ^ negative[direction][1];
+    assign rows[32][WIDTH-1:2] = '0;
+
+    alf_csa_tree #(
+      .ROWS     (33),
+      .WIDTH    (WIDTH),
+      .OUT_ROWS (FIRST_ROWS)
+    ) u_tree (
+      .rows     (rows),
+      .carry_in (negative[direction][2+:FIRST_SLOTS]),
+      .sums     (first_sums[direction])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    for (int direction = 0; direction < 4; direction++) begin
+      stage1_rows[direction] <= first_sums[direction];
+      stage1_negative[direction] <= negative[direction][31-:LATE_CORRECTIONS];
+    end
+    stage1_scaled <= vb_mode == 2'd1 || vb_mode == 2'd2;
+  end
+
+  // direction sums, comparisons and ordering
+  logic [3:0][1:0][WIDTH-1:0] pair;
+  logic [3:0][15:0]           total;
+  logic [1:0][WIDTH-1:0]      hv_difference_rows;
+  logic [1:0][WIDTH-1:0]      d_difference_rows;
+  logic [1:0][WIDTH-1:0]      hv_sum_rows;
+  logic [WIDTH-1:0]           hv_difference;
+  logic [WIDTH-1:0]           d_difference;
+  logic                       vertical_wins;
+  logic                       diagonal0_wins;
+  logic [3:0][8:0]            digit_one;
+  logic [3:0][8:0]            digit_two;
+  logic [3:0][8:0]            digit_negative;
+  logic [15:0]                stage2_hv_high;
+  logic [15:0]                stage2_hv_low;
+  logic [15:0]                stage2_d_high;
+  logic [15:0]                stage2_d_low;
+  logic [8:0]                 stage2_hv_low_one;
+  logic [8:0]                 stage2_hv_low_two;
+  logic [8:0]                 stage2_hv_low_negative;
+  logic [8:0]                 stage2_d_low_one;
+  logic [8:0]                 stage2_d_low_two;
+  logic [8:0]                 stage2_d_low_negative;
+  logic [16:0]                stage2_hv_sum;
+  logic                       stage2_vertical_wins;
+  logic                       stage2_diagonal0_wins;
+  logic                       stage2_scaled;
+
+  // every sum is Booth encoded before the ordering, so that the encoders run beside the compares
+  for (genvar direction = 0; direction < 4; direction++) begin : second_tree
+    alf_csa_tree #(
+      .ROWS     (FIRST_ROWS),
+      .WIDTH    (WIDTH),
+      .OUT_ROWS (2)
+    ) u_tree (
+      .rows     (stage1_rows[direction]),
+      .carry_in ({1'b0, stage1_negative[direction]}),
+      .sums     (pair[direction])
+    );
+
+    assign total[direction] = 16'(pair[direction][0] + pair[direction][1]);
+
+    alf_booth_encode #(
+      .MULTIPLIER_WIDTH (18)
+    ) u_encode (
+      .multiplier ({2'b00, total[direction]}),
+      .one        (digit_one[direction]),
+      .two        (digit_two[direction]),
+      .negative   (digit_negative[direction])
+    );
+  end
+
+  // sumH - sumV and sumD1 - sumD0 from the carry-save pairs, where the two slots add the 2 that
+  // completes the inverted pair
+  alf_csa_tree #(
+    .ROWS     (4),
+    .WIDTH    (WIDTH),
+    .OUT_ROWS (2)
+  ) u_hv_difference (
+    .rows     ({~pair[VERTICAL][1], ~pair[VERTICAL][0], pair[HORIZONTAL][1], pair[HORIZONTAL][0]}),
+    .carry_in (2'b11),
+    .sums     (hv_difference_rows)
+  );
+
+  alf_csa_tree #(
+    .ROWS     (4),
+    .WIDTH    (WIDTH),
+    .OUT_ROWS (2)
+  ) u_d_difference (
+    .rows     ({~pair[DIAGONAL0][1], ~pair[DIAGONAL0][0], pair[DIAGONAL1][1], pair[DIAGONAL1][0]}),
+    .carry_in (2'b11),
+    .sums     (d_difference_rows)
+  );
+
+  alf_csa_tree #(
+    .ROWS     (4),
+    .WIDTH    (WIDTH),
+    .OUT_ROWS (2)
+  ) u_hv_sum (
+    .rows     ({pair[VERTICAL], pair[HORIZONTAL]}),
+    .carry_in (2'b00),
+    .sums     (hv_sum_rows)
+  );
+
+  assign hv_difference = hv_difference_rows[0] + hv_difference_rows[1];
+  assign d_difference = d_difference_rows[0] + d_difference_rows[1];
+  assign vertical_wins = hv_difference[WIDTH-1];
+  assign diagonal0_wins = d_difference[WIDTH-1];
+
+  always_ff @(posedge clk) begin
+    if (vertical_wins) begin
+      stage2_hv_high <= total[VERTICAL];
+      stage2_hv_low <= total[HORIZONTAL];
+      stage2_hv_low_one <= digit_one[HORIZONTAL];
+      stage2_hv_low_two <= digit_two[HORIZONTAL];
+      stage2_hv_low_negative <= digit_negative[HORIZONTAL];
+    end else begin
+      stage2_hv_high <= total[HORIZONTAL];
+      stage2_hv_low <= total[VERTICAL];
+      stage2_hv_low_one <= digit_one[VERTICAL];
+      stage2_hv_low_two <= digit_two[VERTICAL];
+      stage2_hv_low_negative <= digit_negative[VERTICAL];
+    end
+    if (diagonal0_wins) begin
+      stage2_d_high <= total[DIAGONAL0];
+      stage2_d_low <= total[DIAGONAL1];
+      stage2_d_low_one <= digit_one[DIAGONAL1];
+      stage2_d_low_two <= digit_two[DIAGONAL1];
+      stage2_d_low_negative <= digit_negative[DIAGONAL1];
+    end else begin
+      stage2_d_high <= total[DIAGONAL1];
+      stage2_d_low <= total[DIAGONAL0];
+      stage2_d_low_one <= digit_one[DIAGONAL0];
+      stage2_d_low_two <= digit_two[DIAGONAL0];
+      stage2_d_low_negative <= digit_negative[DIAGONAL0];
+    end
+    stage2_hv_sum <= hv_sum_rows[0] + hv_sum_rows[1];
+    stage2_vertical_wins <= vertical_wins;
+    stage2_diagonal0_wins <= diagonal0_wins;
+    stage2_scaled <= stage1_scaled;
+  end
+
+  // main direction, strength, activity and class
+  localparam int PRODUCT_WIDTH = 33;
+  localparam int DIGITS = 9;
+
+  // inversion offset of one product's Booth rows
+  function automatic logic [PRODUCT_WIDTH-1:0] booth_offset();
+    logic [PRODUCT_WIDTH-1:0] offset;
+    offset = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      offset = offset + (PRODUCT_WIDTH'(1) << (17 + 2 * digit));
+    end
+    return offset;
+  endfunction
+
+  logic [DIGITS-1:0][PRODUCT_WIDTH-1:0]      hv_product_rows;
+  logic [DIGITS-1:0][PRODUCT_WIDTH-1:0]      d_product_rows;
+  logic                                      hv_product_increment;
+  logic                                      d_product_increment;
+  logic [2*DIGITS:0][PRODUCT_WIDTH-1:0]      compare_rows;
+  logic [1:0][PRODUCT_WIDTH-1:0]             compare_sums;
+  logic [PRODUCT_WIDTH-1:0]                  compare_difference;
+  logic                                      diagonal_main;
+  logic [1:0]                                hv_strength;
+  logic [1:0]                                d_strength;
+  logic [9:0]                                activity_scaled;
+  logic [3:0]                                activity;
+  logic [2:0]                                average_variation;
+  logic [4:0]                                hv_class;
+  logic [4:0]                                d_class;
+
+  alf_booth_rows #(
+    .DIGITS             (DIGITS),
+    .MULTIPLICAND_WIDTH (17),
+    .WIDTH              (PRODUCT_WIDTH)
+  ) u_hv_product (
+    .one           (stage2_d_low_one),
+    .two           (stage2_d_low_two),
+    .negative      (stage2_d_low_negative),
+    .multiplicand  ({1'b0, stage2_hv_high}),
+    .negate        (1'b0),
+    .rows          (hv_product_rows),
+    .top_increment (hv_product_increment)
+  );
+
+  alf_booth_rows #(
+    .DIGITS             (DIGITS),
+    .MULTIPLICAND_WIDTH (17),
+    .WIDTH              (PRODUCT_WIDTH)
+  ) u_d_product (
+    .one           (stage2_hv_low_one),
+    .two           (stage2_hv_low_two),
+    .negative      (stage2_hv_low_negative),
+    .multiplicand  ({1'b0, stage2_d_high}),
+    .negate        (1'b1),
+    .rows          (d_product_rows),
+    .top_increment (d_product_increment)
+  );
+
+  // The diagonal direction is the main one when hv1 * d0 - d1 * hv0 is negative. The two top
+  // increments add at bit 16, below the lowest bit of the offsets.
+  assign compare_rows[2*DIGITS-1:0] = {d_product_rows, hv_product_rows};
+  assign compare_rows[2*DIGITS] = -(booth_offset() << 1)
+                                | (PRODUCT_WIDTH'(hv_product_increment & d_product_increment) << 17)
+                                | (PRODUCT_WIDTH'(hv_product_increment ^ d_product_increment) << 16);
+
+  alf_csa_tree #(
+    .ROWS     (2 * DIGITS + 1),
+    .WIDTH    (PRODUCT_WIDTH),
+    .OUT_ROWS (2)
+  ) u_compare (
+    .rows     (compare_rows),
+    .carry_in ('0),
+    .sums     (compare_sums)
+  );
+
+  assign compare_difference = compare_sums[0] + compare_sums[1];
+  assign diagonal_main = compare_difference[PRODUCT_WIDTH-1];
+
+  function automatic logic [1:0] strength(logic [15:0] high, logic [15:0] low);
+    if (20'({high, 1'b0}) > 20'(low) * 20'd9) begin
+      return 2'd2;
+    end else if (17'(high) > {low, 1'b0}) begin
+      return 2'd1;
+    end
+    return 2'd0;
+  endfunction
+
+  assign hv_strength = strength(stage2_hv_high, stage2_hv_low);
+  assign d_strength = strength(stage2_d_high, stage2_d_low);
+
+  // (sumH + sumV) * 64 >> 14, or * 96 >> 14 next to a virtual boundary
+  assign activity_scaled = stage2_scaled ? 10'((19'(stage2_hv_sum) * 19'd3) >> 9) : 10'(stage2_hv_sum >> 8);
+  assign activity = (activity_scaled > 10'd15) ? 4'd15 : activity_scaled[3:0];
+
+  always_comb begin
+    case (activity)
+      4'd0: average_variation = 3'd0;
+      4'd1: average_variation = 3'd1;
+      4'd2, 4'd3, 4'd4, 4'd5, 4'd6: average_variation = 3'd2;
+      4'd15: average_variation = 3'd4;
+      default: average_variation = 3'd3;
+    endcase
+  end
+
+  // class for either main direction, chosen when the product comparison ends
+  always_comb begin
+    case (hv_strength)
+      2'd1: hv_class = 5'(average_variation) + 5'd15;
+      2'd2: hv_class = 5'(average_variation) + 5'd20;
+      default: hv_class = 5'(average_variation);
+    endcase
+    case (d_strength)
+      2'd1: d_class = 5'(average_variation) + 5'd5;
+      2'd2: d_class = 5'(average_variation) + 5'd10;
+      default: d_class = 5'(average_variation);
+    endcase
+  end
+
+  // transposeTable[2 * dir1 + (dir2 >> 1)] depends on the two comparisons alone
+  always_ff @(posedge clk) begin
+    class_idx <= diagonal_main ? d_class : hv_class;
+    transpose <= {~stage2_diagonal0_wins, ~stage2_vertical_wins};
+  end
+
+  // valid pipeline
+  logic [1:0] valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= 2'd0;
+      out_valid <= 1'b0;
+    end else begin
+      valid <= {valid[0], in_valid};
+      out_valid <= valid[1];
+    end
+  end
+
+endmodule

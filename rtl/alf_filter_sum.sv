@@ -1,0 +1,200 @@
+module alf_filter_sum #(
+  parameter int TAPS = 12
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 in_valid,
+  input  logic [9:0]           center,
+  input  logic [TAPS-1:0][9:0] pair_a,
+  input  logic [TAPS-1:0][9:0] pair_b,
+  input  logic [TAPS-1:0][7:0] coef,
+  input  logic [TAPS-1:0][1:0] clip_idx,
+  input  logic                 vb_row,
+  input  logic                 enable,
+  output logic                 out_valid,
+  output logic [9:0]           filtered
+);
+
+  // The centre sample and the rounding offset are added into the tree as center << shift plus
+  // 1 << (shift - 1), so that the shifted sum is already the filtered sample. Twelve products of
+  // at most 128 * 2046 and 1023 << 10 fit in 23 bits signed.
+  localparam int WIDTH = 23;
+  localparam int DIGITS = 4;
+  localparam int ROWS = TAPS * (DIGITS + 1) + 2;
+  localparam int STAGE_ROWS = 4;
+
+  // limits of clipping indices 1 to 3, index 0 never clips a 10-bit difference
+  localparam logic signed [11:0] LIMIT [4] = '{12'sd0, 12'sd128, 12'sd32, 12'sd8};
+
+  // inversion offset of the Booth rows
+  function automatic logic [WIDTH-1:0] booth_offset();
+    logic [WIDTH-1:0] offset;
+    offset = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      offset = offset + (WIDTH'(1) << (12 + 2 * digit));
+    end
+    return WIDTH'(TAPS) * offset;
+  endfunction
+
+  // The clip decisions compare the sample with bounds around the centre rather than testing the
+  // difference, so that they run beside the subtraction and the pair sum starts earlier.
+  function automatic logic signed [11:0] clipped_difference(logic [9:0] sample, logic [9:0] centre, logic [1:0] index,
+                                                           logic signed [11:0] upper, logic signed [11:0] lower);
+    logic signed [11:0] value;
+    value = $signed({2'b00, sample});
+    if (index != 2'd0 && value > upper) begin
+      return LIMIT[index];
+    end else if (index != 2'd0 && value < lower) begin
+      return -LIMIT[index];
+    end
+    return value - $signed({2'b00, centre});
+  endfunction
+
+  // clipped pair sums
+  logic signed [3:0][11:0] upper;
+  logic signed [3:0][11:0] lower;
+  logic [TAPS-1:0][11:0]   stage1_pair_sum;
+  logic [TAPS-1:0][7:0]    stage1_coef;
+  logic [9:0]              stage1_center;
+  logic                    stage1_vb_row;
+
+  for (genvar index = 0; index < 4; index++) begin : bound
+    assign upper[index] = $signed({2'b00, center}) + LIMIT[index];
+    assign lower[index] = $signed({2'b00, center}) - LIMIT[index];
+  end
+
+  for (genvar tap = 0; tap < TAPS; tap++) begin : pair
+    logic signed [11:0] clipped_a;
+    logic signed [11:0] clipped_b;
+    logic signed [11:0] tap_upper;
+    logic signed [11:0] tap_lower;
+
+    assign tap_upper = upper[clip_idx[tap]];
+    assign tap_lower = lower[clip_idx[tap]];
+    assign clipped_a = clipped_difference(pair_a[tap], center, clip_idx[tap], tap_upper, tap_lower);
+    assign clipped_b = clipped_difference(pair_b[tap], center, clip_idx[tap], tap_upper, tap_lower);
+
+    // a disabled filter gets zero coefficients, which return the centre sample
+    always_ff @(posedge clk) begin
+      stage1_pair_sum[tap] <= clipped_a + clipped_b;
+      stage1_coef[tap] <= enable ? coef[tap] : 8'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage1_center <= center;
+    stage1_vb_row <= vb_row;
+  end
+
+  // Booth rows and most of the compression
+  logic [ROWS-1:0][WIDTH-1:0]       product_rows;
+  logic [STAGE_ROWS-1:0][WIDTH-1:0] stage2_sums;
+  logic [STAGE_ROWS-1:0][WIDTH-1:0] stage2_rows;
+  logic                             stage2_vb_row;
+
+  // Rows of equal weight sit next to each other, so that the 3:2 steps add aligned rows.
+  for (genvar tap = 0; tap < TAPS; tap++) begin : product
+    logic [DIGITS-1:0]            one;
+    logic [DIGITS-1:0]            two;
+    logic [DIGITS-1:0]            negative;
+    logic [DIGITS-1:0][WIDTH-1:0] rows;
+    logic                         top_increment;
+
+    alf_booth_encode #(
+      .MULTIPLIER_WIDTH (8)
+    ) u_encode (
+      .multiplier (stage1_coef[tap]),
+      .one        (one),
+      .two        (two),
+      .negative   (negative)
+    );
+
+    alf_booth_rows #(
+      .DIGITS             (DIGITS),
+      .MULTIPLICAND_WIDTH (12),
+      .WIDTH              (WIDTH)
+    ) u_booth (
+      .one           (one),
+      .two           (two),
+      .negative      (negative),
+      .multiplicand  (stage1_pair_sum[tap]),
+      .negate        (1'b0),
+      .rows          (rows),
+      .top_increment (top_increment)
+    );
+
+    for (genvar digit = 0; digit < DIGITS; digit++) begin : digit_row
+      assign product_rows[TAPS*digit+tap] = rows[digit];
+    end
+    assign product_rows[TAPS*DIGITS+tap] = WIDTH'(top_increment) << (2 * DIGITS - 2);
+  end
+
+  // centre with rounding, and the Booth offset
+  assign product_rows[ROWS-2] = stage1_vb_row ? WIDTH'({stage1_center, 1'b1, 9'd0})
+                                              : WIDTH'({stage1_center, 1'b1, 6'd0});
+  assign product_rows[ROWS-1] = -booth_offset();
+
+  alf_csa_tree #(
+    .ROWS     (ROWS),
+    .WIDTH    (WIDTH),
+    .OUT_ROWS (STAGE_ROWS)
+  ) u_stage2_tree (
+    .rows     (product_rows),
+    .carry_in ('0),
+    .sums     (stage2_sums)
+  );
+
+  always_ff @(posedge clk) begin
+    stage2_rows <= stage2_sums;
+    stage2_vb_row <= stage1_vb_row;
+  end
+
+  // last compression and final addition
+  logic [1:0][WIDTH-1:0] stage3_sums;
+  logic [15:0]           stage3_scaled;
+  logic                  stage3_vb_row;
+
+  alf_csa_tree #(
+    .ROWS     (STAGE_ROWS),
+    .WIDTH    (WIDTH),
+    .OUT_ROWS (2)
+  ) u_stage3_tree (
+    .rows     (stage2_rows),
+    .carry_in ('0),
+    .sums     (stage3_sums)
+  );
+
+  always_ff @(posedge clk) begin
+    stage3_scaled <= 16'((stage3_sums[0] + stage3_sums[1]) >> 7);
+    stage3_vb_row <= stage2_vb_row;
+  end
+
+  // final shift and clip
+  logic signed [15:0] shifted;
+
+  assign shifted = stage3_vb_row ? 16'($signed(stage3_scaled[15:3])) : $signed(stage3_scaled);
+
+  always_ff @(posedge clk) begin
+    if (shifted < 0) begin
+      filtered <= 10'd0;
+    end else if (shifted > 16'sd1023) begin
+      filtered <= 10'd1023;
+    end else begin
+      filtered <= shifted[9:0];
+    end
+  end
+
+  // valid pipeline
+  logic [2:0] valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= 3'd0;
+      out_valid <= 1'b0;
+    end else begin
+      valid <= {valid[1:0], in_valid};
+      out_valid <= valid[2];
+    end
+  end
+
+endmodule
