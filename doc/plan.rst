@@ -439,3 +439,135 @@ carry through the pipeline with the block, so that neighbouring blocks of
 different CTBs never share filter registers. The output beat leaves with the
 filtered samples and the block's own side information at the edge that the
 engine schedule gives.
+
+Engine pipeline
+---------------
+
+The engine runs a fixed schedule from the start edge ``s`` of a block
+(interface specification, Engine schedule). Without a wait, ``s`` is the edge
+of the completing beat. Each row below is the cycle that ends at the edge it
+names, so the input register loads at edge ``s`` and holds the beat in cycle
+``s+1``, and the output register loads at edge ``s+19`` and is sampled by the
+receiver at edge ``s+20``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - ``s+1``
+     - Input register holds the completing beat
+   * - ``s+2``
+     - Window bank of the block loaded, classifier inputs registered
+   * - ``s+2`` to ``s+5``
+     - Cb, Cr, CC-ALF Cb and CC-ALF Cr words read from the block's bank
+   * - ``s+5``
+     - Class and transpose registered
+   * - ``s+6``
+     - Luma filter word read
+   * - ``s+7``
+     - Transposed coefficients registered, first sample pair enters the lanes
+   * - ``s+7`` to ``s+14``
+     - Eight luma sample pairs, four Cb and four Cr samples enter the lanes
+   * - ``s+8`` to ``s+19``
+     - Lane stages: clip and pair sum, two multiply stages, adder tree,
+       rounding and clip (CC-ALF correction added in the last stage)
+   * - ``s+20``
+     - Output beat
+
+The window registers have two banks used by alternate blocks, because the
+last sample pairs of block ``k`` read its window after block ``k+1`` has
+started to load. The engine pipeline takes 20 of the 28 cycles that the
+latency bound allows, which leaves 8 cycles for a block that waits behind a
+block started less than one slot before its completing beat.
+
+Memories
+--------
+
+The unit holds 15 SRAM macros of the ASAP7 memory release. The 256x256
+single-port macro that the line stores were first planned on is withdrawn,
+and the technology set-up removes it from the platform copy that the flow
+uses, so a reference to it fails the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Macros
+     - Organisation
+   * - Luma line store
+     - 6 x fakeram_256x128
+     - Two groups of three macros accessed together (384-bit words). Group 0
+       holds picture columns 0 to 2047 and group 1 columns 2048 to 4095. A word
+       holds the four rows below the virtual boundary for eight columns (320
+       bits) and the side information of their two blocks (64 bits). The
+       address is column bits 10 to 3.
+   * - Chroma line store
+     - 4 x fakeram_256x128
+     - A word holds the two chroma rows below the virtual boundary of one tile
+       column, Cb and Cr (80 bits). The macro is tile column bits 9 and 8, the
+       address tile column bits 7 to 0.
+   * - Stripe buffers
+     - 3 x fakeregfile_128x64 (1R1W)
+     - A ring of three tile-column slots. Entry ``r`` holds stripe row ``r``:
+       four luma samples (40 bits) and two chroma samples, Cb row ``r/2`` on
+       even entries and Cr on odd ones.
+   * - Coefficient store
+     - 2 x fakeram_256x128
+     - Banks 0 and 1, words as in the interface specification, section
+       Coefficient banks. A block reads five words, so five of the eight
+       cycles of a slot use the port.
+
+The line store width follows from the widest picture. Four rows of 4,096
+luma samples at 10 bits are 163,840 bits, and the six macros hold 196,608,
+which leaves the 64 bits of side information per word. The chroma line store
+needs two rows of 2,048 samples for each of Cb and Cr, 81,920 bits in four
+macros of 32,768. A stripe holds at most 128 rows, the CTU size, so a ring
+slot of 128 entries holds one tile column of a stripe. The four rows of the
+extra stripe of a full-height bottom CTU row are held in registers beside
+each slot.
+
+Each line-store word is read before it is written, once per CTU row. It is
+read a tile column ahead of its use and written after both of its blocks
+below the virtual boundary have arrived. Every SRAM read takes one cycle from
+the address register to registered data. The macros ship a typical view
+only, so timing gives them a 10% derate, and figures that rest on them are
+estimates.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (1.0 ns) clocks everything but the AHB-Lite slave and its
+staging register, which run on ``fabric_clk`` (2.5 ns, asynchronous). Four
+crossings exist, all in ``alf_regs`` and its synchronizers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - Request, fabric to core
+     - Two-flop synchronizer
+   * - Acknowledge, core to fabric
+     - Two-flop synchronizer
+   * - Address, data and read data of an access
+     - Held stable from launch to acknowledge, captured under the synchronized
+       request or acknowledge
+   * - ``core_rst_n`` into the fabric domain
+     - Two-flop synchronizer, so that the slave sees the core in reset
+
+``core_rst_n`` is asserted asynchronously and released by a two-flop reset
+synchronizer, so the core logic leaves reset two edges after the release and
+the third edge takes the first beat. ``ahb_hresetn`` is released by the bus
+synchronously to ``fabric_clk`` and is timed as an AHB-Lite input, so the
+slave takes a transfer in the first cycle after it. Registers reset
+synchronously, because no ASAP7 scan flip-flop has an asynchronous reset,
+and only control state is reset. Every clock gate is held open while its
+domain is in reset, so that gated valid bits see the reset.
+
+Clock gates (``alf_clock_gate``, the ASAP7 integrated clock gate) stop the
+classifier, the lanes and the window registers when no block is in flight.
+In ``scan_mode`` the reset synchronizer is bypassed and ``scan_en`` opens
+every clock gate. The scan mode ``shift`` runs both clocks at 10 ns from the
+tester. The chains do not mix the two clock domains, so no lockup latch is
+needed.

@@ -23,3 +23,34 @@ model = ["sim/fakeram_256x128.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
+
+# clocks, the core reset and the scan ports have no budget in functional mode
+[[timing.port]]
+name = "core_clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "fabric_clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are added in placement; scan_out is tied low in the RTL"

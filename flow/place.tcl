@@ -1,0 +1,164 @@
+source flow/open.tcl
+open_stage $::env(FLOW_BUILD)/3_pdn.odb
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# taps and end caps in the flops' threshold flavour
+foreach inst [$block getInsts] {
+  if {[regexp {^DFFHQNx\d_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flop_vt]} {
+    break
+  }
+}
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_$flop_vt -endcap_master TAPCELL_ASAP7_75t_$flop_vt \
+  -halo_width_x 1.08 -halo_width_y 1.08 -row_min_width 14
+
+# scan flops: DFFHQN to SDFH of the same drive, scan enable from the port. swapMaster refuses masters
+# with more pins (ODB-0045), so each flop is made again under its own name.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} {
+    continue
+  }
+  set name [$inst getName]
+  set nets {}
+  foreach term {CLK D QN} {
+    lappend nets $term [[$inst findITerm $term] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+  foreach {term net} $nets {
+    [$inst findITerm $term] connect $net
+  }
+  [$inst findITerm SE] connect $scan_enable
+  lappend scan_flops $inst
+}
+puts "swapped [llength $scan_flops] flops to scan flops"
+
+# quick placement to order the chains by location
+global_placement -skip_nesterov_place
+
+# chains 0 to 6 on core_clk and chain 7 on fabric_clk, each in serpentine order over bands of the core
+proc chain_order {flops band} {
+  set keys {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    lappend keys [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  }
+  return [lmap key [lsort -integer -index 0 [lsort -integer -index 1 $keys]] {lindex $key 2}]
+}
+
+# a synchronizer's first stage takes its data from the other domain or a port
+proc first_stage {inst domain} {
+  set net [[$inst findITerm D] getNet]
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [dict exists $domain [[$iterm getInst] getName]] == 0
+        && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set core_flops {}
+set fabric_flops {}
+set core_names {}
+set fabric_names {}
+foreach clock {core_clk fabric_clk} {
+  foreach cell [all_registers -cells -clock [get_clocks $clock]] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      if {$clock eq "core_clk"} {
+        lappend core_flops $inst
+        dict set core_names [$inst getName] 1
+      } else {
+        lappend fabric_flops $inst
+        dict set fabric_names [$inst getName] 1
+      }
+    }
+  }
+}
+if {[llength $core_flops] + [llength $fabric_flops] != [llength $scan_flops]} {
+  error "[llength $scan_flops] scan flops, but [llength $core_flops] on core_clk and [llength $fabric_flops] on fabric_clk"
+}
+
+set band [expr {20 * $dbu}]
+set core_order [chain_order $core_flops $band]
+set chains {}
+set length [expr {int(ceil([llength $core_order] / 7.0))}]
+for {set chain 0} {$chain < 7} {incr chain} {
+  lappend chains [lrange $core_order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+}
+lappend chains [chain_order $fabric_flops $band]
+
+set chain 0
+foreach flops $chains {
+  if {[llength $flops] == 0} {
+    error "scan chain $chain is empty"
+  }
+  set domain [expr {$chain < 7 ? $core_names : $fabric_names}]
+  # a chain never ends on a synchronizer's first stage
+  for {set turn 0} {[first_stage [lindex $flops end] $domain]} {incr turn} {
+    if {$turn == [llength $flops]} {
+      error "every flop of scan chain $chain is a synchronizer's first stage"
+    }
+    set flops [linsert [lrange $flops 0 end-1] 0 [lindex $flops end]]
+  }
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach inst $flops {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tie [$port getNet]
+  $port disconnect
+  $port connect $previous
+  if {[llength [$tie getITerms]] == 1 && [llength [$tie getBTerms]] == 0} {
+    set driver [[lindex [$tie getITerms] 0] getInst]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $tie
+  }
+  puts "scan chain $chain: [llength $flops] flops"
+  incr chain
+}
+
+# global placement
+buffer_ports
+global_placement -timing_driven -routability_driven -density 0.60
+
+# electrical repair and legalization
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# supplies of every new cell; check_power_grid passes a cell whose supply pin is left open, so count them too
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND} && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne $type)} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies > 0} {
+  error "$open_supplies supply pins are not on a supply net"
+}
+
+report_design_area
+write_db $::env(FLOW_BUILD)/4_place.odb
