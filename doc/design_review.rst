@@ -73,7 +73,8 @@ covers it. Bench runs are named by their ``+test`` argument.
        flight, the gated valid bits never see a clock in reset.
      - serious
      - Every clock gate is held open while its domain is in reset.
-     - ``core_reset`` (outputs after a mid-traffic reset).
+     - The four-state reset check, ``scripts/fourstate.sh``, and ``core_reset``
+       (outputs after a mid-traffic reset).
    * - DR-8
      - A synchronizer on HRESETn discards a transfer in the first cycle after
        reset, and a stream beat right after ``core_rst_n`` rises meets the same
@@ -94,13 +95,15 @@ covers it. Bench runs are named by their ``+test`` argument.
      - One luma lane takes 16 cycles a block and breaks the eight-cycle slot.
      - serious
      - Two luma lanes are kept.
-     - ``workload`` (``block_cycles``).
+     - ``workload`` (``block_cycles``), and the placement record place_2 for
+       the cell count with two lanes.
    * - DR-11
      - A reset on every register adds a gate each and a reset net of about
        7,800 sinks at 1 GHz.
      - minor
      - Only control state is reset.
-     - RTL structure (datapath registers have no reset).
+     - The placement record place_2 gives the flip-flop count (12,421). How
+       many of them have a reset is not counted yet.
    * - DR-12
      - A counter of beats dropped during reset is held by the same reset.
      - minor
@@ -117,7 +120,7 @@ covers it. Bench runs are named by their ``+test`` argument.
      - minor
      - Window and lanes at the west end, coefficient banks above the lanes,
        line stores to the east with pipelined read data.
-     - The placement run record and its layout picture.
+     - The placement record place_2 and its layout picture.
 
 Changes after the review
 ------------------------

@@ -571,3 +571,94 @@ In ``scan_mode`` the reset synchronizer is bypassed and ``scan_en`` opens
 every clock gate. The scan mode ``shift`` runs both clocks at 10 ns from the
 tester. The chains do not mix the two clock domains, so no lockup latch is
 needed.
+
+Floorplan
+---------
+
+The block is a rectangle of 2:1 with the long side west to east, sized for
+53% starting utilization of cells and macros over the core. Synthesis of the
+full RTL gives about 12,600 um2 of cells, counted with every flip-flop at the
+size of the scan flip-flop that placement swaps in, and the 15 macros take
+17,700 um2. The core is therefore about 59,700 um2, 345.4 by 172.8 um inside
+a die of 349.7 by 177.1 um. The plan's first estimate of 7,000 um2 of cells
+and about 50,000 cells was half of what the two-lane RTL needs, and the
+outline follows the synthesized size.
+
+The twelve 256x128 macros (16.72 by 84 um, pins on the left edge on M4) stand
+in one row along the north edge, in six pairs. The west macro of a pair is
+mirrored, so that both face their pins into a shared channel. With the core
+width above, a channel is 23.2 um wide, which holds rows with taps and room
+for the hold buffers of the macro inputs. Pairs stand back to back, 1.08 um
+apart, with a placement blockage between them. The coefficient banks are the
+west pair, above the classifier and lanes. The luma line stores follow to the
+east and the chroma line stores take the east end, since they are read once
+per tile column a column ahead and their read data is registered twice on
+the way to the window. The logic band under the row is about 87 um high.
+
+The three stripe buffers (8.36 by 33.6 um) stand on the south edge at the
+west end, beside the input pins, with their pins facing east towards the
+window registers. Every macro has a keep-out of 1.08 um, and rows shorter
+than 14 um are removed, because such rows get no tap cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+   * - West
+     - ``in_valid``, ``in_data`` (273 pins, bit order from south to north)
+     - M4
+   * - East
+     - ``out_valid``, ``out_data`` (273 pins)
+     - M4
+   * - South
+     - AHB-Lite, clocks, core reset and scan (112 pins)
+     - M5
+   * - North
+     - none
+     -
+
+Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6
+straps that also reach the macros' M4 supply bars through macro grids, M8 and
+M9 straps, and the block's supply pins on M9. pdngen does not connect M6
+straps to M8 directly, so sparse M7 straps (0.544 um every 16.2 um) carry
+the vias between them.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Margin
+   * - Core clock
+     - 1.0 ns at SS, 0.63 V, 100 C
+     - 30 ps setup and 8 ps hold uncertainty, 5% derate on cells and wires,
+       10% on the macros
+   * - Fabric clock
+     - 2.5 ns
+     - 75 ps setup and 8 ps hold uncertainty
+   * - Input stream
+     - 400 ps input delay
+     - about 570 ps to the input register
+   * - Output stream
+     - 450 ps output delay
+     - about 520 ps from the output register
+   * - AHB-Lite
+     - 1.1 ns each way, ``ahb_hresetn`` included
+     - about 1.3 ns inside the block
+   * - Crossings and asynchronous inputs
+     - ``set_max_delay`` of 1.0 ns, no hold check
+     -
+   * - SLVT cells
+     - at most 25% of cells
+     -
+   * - Static IR drop
+     - 3% of the supply per rail
+     - with 2.5 mW for each 256x128 macro and 1.5 mW for each 128x64 macro
+   * - Latency
+     - 28 cycles from the completing beat without stalls
+     - engine pipeline 20 cycles

@@ -1,0 +1,38 @@
+Runs
+====
+
+Each row is one run of the flow on the commit named. Slack is at the slow
+corner with the 5% derates, 10% on the SRAM macros, and the clock
+uncertainty. Before the clock tree the clocks are ideal, so hold figures are
+only indicative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - place_1
+     - before 6558ec9
+     - detailed placement
+     - -314
+     - -395.2
+     - -15.6
+     - not routed
+     - not routed
+     - 32,845 (design area)
+   * - place_2
+     - 6558ec9
+     - detailed placement
+     - -271
+     - -386.5
+     - -15.2
+     - not routed
+     - not routed
+     - 33,879 (design area)
