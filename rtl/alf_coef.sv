@@ -87,45 +87,58 @@ module alf_coef (
     end
   end
 
-  // luma word address
-  logic [5:0] fixed_filter;
-  logic [7:0] luma_address;
+  // Word address of every class of the block's set, loaded while the classifier runs, so that
+  // the class only picks one of 25 registers on its way to the macro.
+  logic [24:0][7:0] class_address;
 
-  alf_fixed_map u_fixed_map (
-    .set       (held_fixed_set),
-    .class_idx (class_idx),
-    .filter    (fixed_filter)
-  );
+  for (genvar k = 0; k < 25; k++) begin : g_class_address
+    logic [5:0] fixed_filter;
 
-  assign luma_address = held_fixed ? FIXED_WORD + 8'(fixed_filter) : held_aps_base + 8'(class_idx);
+    alf_fixed_map u_fixed_map (
+      .set       (held_fixed_set),
+      .class_idx (5'(k)),
+      .filter    (fixed_filter)
+    );
 
-  // read port
+    always_ff @(posedge clk) begin
+      if (phase[0]) begin
+        class_address[k] <= held_fixed ? FIXED_WORD + 8'(fixed_filter) : held_aps_base + 8'(k);
+      end
+    end
+  end
+
+  // read port, with the luma address in the last select
   logic       read_enable;
   logic       read_bank;
+  logic       luma_read;
+  logic [7:0] other_address;
   logic [7:0] read_address;
+
+  assign luma_read = class_valid && !req_valid && !phase[0] && !phase[1];
 
   always_comb begin
     read_enable = 1'b0;
     read_bank = held_bank;
-    read_address = 8'd0;
+    other_address = 8'd0;
     if (req_valid) begin
       read_enable = 1'b1;
       read_bank = bank;
-      read_address = CHROMA_WORD + 8'(cb_alt);
+      other_address = CHROMA_WORD + 8'(cb_alt);
     end else if (phase[0]) begin
       read_enable = held_cc_cb_on;
-      read_address = CC_CB_WORD + 8'(held_cc_cb);
+      other_address = CC_CB_WORD + 8'(held_cc_cb);
     end else if (phase[1]) begin
       read_enable = held_cc_cr_on;
-      read_address = CC_CR_WORD + 8'(held_cc_cr);
+      other_address = CC_CR_WORD + 8'(held_cc_cr);
     end else if (class_valid) begin
       read_enable = held_luma_on;
-      read_address = luma_address;
     end else if (phase[3]) begin
       read_enable = 1'b1;
-      read_address = CHROMA_WORD + 8'(held_cr_alt);
+      other_address = CHROMA_WORD + 8'(held_cr_alt);
     end
   end
+
+  assign read_address = luma_read ? class_address[class_idx] : other_address;
 
   // Both banks share the write port from alf_regs, which never writes the bank being read.
   logic [1:0]        write_here;

@@ -20,6 +20,7 @@ module alf_engine_queue
   localparam int BUSY_EDGES = 20;
 
   window_t [DEPTH-1:0]      entry;
+  window_t                  head_entry;
   logic    [DEPTH-1:0][4:0] age;
   logic    [2:0]            head;
   logic    [3:0]            count;
@@ -40,7 +41,7 @@ module alf_engine_queue
   assign take_head = ready && has_head && !head_late;
   assign take_incoming = ready && !has_head && complete[0];
   assign start = take_head || take_incoming;
-  assign start_window = take_head ? entry[head] : completed[0];
+  assign start_window = take_head ? head_entry : completed[0];
 
   // Completed windows are always written behind the tail. One that starts at once is popped at
   // the same edge, which keeps the write positions off the start decision.
@@ -127,6 +128,20 @@ module alf_engine_queue
       if (written[n]) begin
         entry[n] <= completed[written_from[n]];
       end
+    end
+  end
+
+  // The entry at the next head is copied at each edge, so that a start from the queue reads its
+  // window from flops rather than through the head select.
+  logic [2:0] head_next;
+
+  assign head_next = head + {2'd0, pop};
+
+  always_ff @(posedge clk) begin
+    if (written[head_next]) begin
+      head_entry <= completed[written_from[head_next]];
+    end else begin
+      head_entry <= entry[head_next];
     end
   end
 

@@ -51,12 +51,14 @@ module alf_filter_sum #(
   endfunction
 
   // clipped pair sums
-  logic signed [3:0][11:0] upper;
-  logic signed [3:0][11:0] lower;
-  logic [TAPS-1:0][11:0]   stage1_pair_sum;
-  logic [TAPS-1:0][7:0]    stage1_coef;
-  logic [9:0]              stage1_center;
-  logic                    stage1_vb_row;
+  logic signed [3:0][11:0]     upper;
+  logic signed [3:0][11:0]     lower;
+  logic [TAPS-1:0][11:0]       stage1_pair_sum;
+  logic [TAPS-1:0][DIGITS-1:0] stage1_one;
+  logic [TAPS-1:0][DIGITS-1:0] stage1_two;
+  logic [TAPS-1:0][DIGITS-1:0] stage1_negative;
+  logic [9:0]                  stage1_center;
+  logic                        stage1_vb_row;
 
   for (genvar index = 0; index < 4; index++) begin : bound
     assign upper[index] = $signed({2'b00, center}) + LIMIT[index];
@@ -68,6 +70,10 @@ module alf_filter_sum #(
     logic signed [11:0] clipped_b;
     logic signed [11:0] tap_upper;
     logic signed [11:0] tap_lower;
+    logic [7:0]         tap_coef;
+    logic [DIGITS-1:0]  one;
+    logic [DIGITS-1:0]  two;
+    logic [DIGITS-1:0]  negative;
 
     assign tap_upper = upper[clip_idx[tap]];
     assign tap_lower = lower[clip_idx[tap]];
@@ -75,9 +81,23 @@ module alf_filter_sum #(
     assign clipped_b = clipped_difference(pair_b[tap], center, clip_idx[tap], tap_upper, tap_lower);
 
     // a disabled filter gets zero coefficients, which return the centre sample
+    assign tap_coef = enable ? coef[tap] : 8'd0;
+
+    // the coefficient holds still for a block, so its Booth digits are ready before the register
+    alf_booth_encode #(
+      .MULTIPLIER_WIDTH (8)
+    ) u_encode (
+      .multiplier (tap_coef),
+      .one        (one),
+      .two        (two),
+      .negative   (negative)
+    );
+
     always_ff @(posedge clk) begin
       stage1_pair_sum[tap] <= clipped_a + clipped_b;
-      stage1_coef[tap] <= enable ? coef[tap] : 8'd0;
+      stage1_one[tap] <= one;
+      stage1_two[tap] <= two;
+      stage1_negative[tap] <= negative;
     end
   end
 
@@ -94,29 +114,17 @@ module alf_filter_sum #(
 
   // Rows of equal weight sit next to each other, so that the 3:2 steps add aligned rows.
   for (genvar tap = 0; tap < TAPS; tap++) begin : product
-    logic [DIGITS-1:0]            one;
-    logic [DIGITS-1:0]            two;
-    logic [DIGITS-1:0]            negative;
     logic [DIGITS-1:0][WIDTH-1:0] rows;
     logic                         top_increment;
-
-    alf_booth_encode #(
-      .MULTIPLIER_WIDTH (8)
-    ) u_encode (
-      .multiplier (stage1_coef[tap]),
-      .one        (one),
-      .two        (two),
-      .negative   (negative)
-    );
 
     alf_booth_rows #(
       .DIGITS             (DIGITS),
       .MULTIPLICAND_WIDTH (12),
       .WIDTH              (WIDTH)
     ) u_booth (
-      .one           (one),
-      .two           (two),
-      .negative      (negative),
+      .one           (stage1_one[tap]),
+      .two           (stage1_two[tap]),
+      .negative      (stage1_negative[tap]),
       .multiplicand  (stage1_pair_sum[tap]),
       .negate        (1'b0),
       .rows          (rows),

@@ -269,9 +269,19 @@ module alf_ring
   logic first_from_store;
 
   assign context_shift = take_main && position.row[4:1] != 4'd0;
-  assign context_first = take_main && (position.first_ctu_row ? position.row == 5'd0 : position.row == 5'd1);
+  assign context_first = take_main && position.column_start;
   assign context_second = take_main && position.row == 5'd1;
   assign first_from_store = !position.first_ctu_row;
+
+  // The input port arrives late in the cycle, so take_main only opens the clock gates and the
+  // data selects below use the stream position alone. The engine advances the context at least
+  // one slot before the next column's first beat, so the two never meet in a stream that keeps
+  // the slot rules.
+  logic middle_from_fill;
+  logic bottom_from_stage;
+
+  assign middle_from_fill = position.column_start && !context_advance;
+  assign bottom_from_stage = position.row[4:1] != 4'd0;
 
   alf_clock_gate u_top_gate (
     .clk         (clk),
@@ -303,7 +313,7 @@ module alf_ring
   end
 
   always_ff @(posedge middle_clk) begin
-    if (context_shift || !context_first) begin
+    if (!middle_from_fill) begin
       context_middle <= context_bottom;
     end else begin
       context_middle[0] <= block_of(first_fill_rows[0]);
@@ -314,7 +324,7 @@ module alf_ring
 
   always_ff @(posedge bottom_clk) begin
     context_bottom[2] <= in_block;
-    if (context_shift) begin
+    if (bottom_from_stage) begin
       context_bottom[0] <= block_of(stage_rows[0]);
       context_bottom[1] <= block_of(stage_rows[1]);
     end else begin

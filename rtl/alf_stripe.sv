@@ -277,8 +277,12 @@ module alf_stripe
   logic                            take_extra;
   logic                            context_advance;
 
-  assign take_main = accept && !start_flag && position.main && !position.first_column;
-  assign take_extra = accept && !start_flag && position.extra;
+  // in_valid and the start flag come last, ahead of the clock gates of the context
+  logic context_open;
+
+  assign context_open = picture_open && position.main && !position.first_column;
+  assign take_main = in_valid && !start_flag && context_open;
+  assign take_extra = in_valid && !start_flag && picture_open && position.extra;
   assign store_side = store_sides[beat_position.column[0]];
 
   alf_line_store u_line_store (
