@@ -1,7 +1,7 @@
 SIGNOFF_CONFIG := signoff/vvc_alf.toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: all cases check-cases model-test bench mutants early ci signoff
+.PHONY: all cases check-cases model-test bench mutants early fourstate ci signoff
 
 all: place-timing
 
@@ -27,6 +27,10 @@ mutants:
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/4_place.odb --out $(SIGNOFF_OUT)/early
+
+# own checks
+fourstate:
+	scripts/fourstate.sh
 
 # every landing
 ci:

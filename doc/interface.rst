@@ -294,7 +294,8 @@ drops a block.
 
 A broken rule can leave the engine with rows that were overwritten before
 their window started. The sample values of every output beat of a picture in
-which a beat broke a rule are therefore not specified. Their edges, the drops
+which a beat broke a rule, and the side information they carry, are
+therefore not specified. Their edges, the drops
 and the counters follow the rules above, and the next picture is filtered
 exactly.
 
@@ -441,8 +442,10 @@ The configuration registers ``PICTURE_SIZE`` and ``CTU_SIZE`` are read by the
 core at each picture-start beat, so a write during a picture applies to the
 next one.
 
+Each dropped block counts once, also when several are dropped at one edge.
 When a rule break or a drop happens in the same cycle as a write that clears
-its bit, the bit stays set and the count becomes 1.
+its bit, the bit stays set and the count becomes the number of events in
+that cycle.
 
 Coefficient banks
 -----------------

@@ -24,21 +24,34 @@ module alf_classify (
   localparam int DIAGONAL0 = 2;
   localparam int DIAGONAL1 = 3;
 
-  // |2 * middle - first - second| as a sign and the magnitude in ones' complement, so that the
-  // true magnitude is the returned value plus the sign
+  // |2 * middle - first - second| as an increment bit and the magnitude in ones' complement, so
+  // that the true magnitude is the returned value plus the increment. A 3:2 step and one carry
+  // chain give 2 * middle - first - second - 1, where the free carry bit adds one of the two
+  // ones of the inverted operands.
   function automatic logic [11:0] laplacian(logic [9:0] middle, logic [9:0] first, logic [9:0] second);
+    logic [11:0] doubled;
+    logic [11:0] first_inverted;
+    logic [11:0] second_inverted;
+    logic [11:0] sum;
+    logic [11:0] carry;
     logic [11:0] difference;
-    difference = {1'b0, middle, 1'b0} - {2'b00, first} - {2'b00, second};
-    return {difference[11], difference[10:0] ^ {11{difference[11]}}};
+    doubled = {1'b0, middle, 1'b0};
+    first_inverted = ~{2'b00, first};
+    second_inverted = ~{2'b00, second};
+    sum = doubled ^ first_inverted ^ second_inverted;
+    carry = {(doubled[10:0] & first_inverted[10:0]) | (doubled[10:0] & second_inverted[10:0])
+             | (first_inverted[10:0] & second_inverted[10:0]), 1'b1};
+    difference = sum + carry;
+    return {~difference[11], difference[10:0] ^ {11{difference[11]}}};
   endfunction
 
   // Laplacians and first compression levels
   logic                                  group_enable [4];
   logic [3:0][31:0][WIDTH-1:0]           magnitude;
-  logic [3:0][31:0]                      negative;
+  logic [3:0][31:0]                      increment;
   logic [3:0][FIRST_ROWS-1:0][WIDTH-1:0] first_sums;
   logic [3:0][FIRST_ROWS-1:0][WIDTH-1:0] stage1_rows;
-  logic [3:0][LATE_CORRECTIONS-1:0]      stage1_negative;
+  logic [3:0][LATE_CORRECTIONS-1:0]      stage1_increment;
   logic                                  stage1_scaled;
 
   // the block next to a virtual boundary leaves out the two rows on the far side of it
@@ -61,7 +74,7 @@ module alf_classify (
 
     for (genvar direction = 0; direction < 4; direction++) begin : masked
       assign magnitude[direction][position] = group_enable[position/8] ? WIDTH'(value[direction][10:0]) : '0;
-      assign negative[direction][position] = group_enable[position/8] & value[direction][11];
+      assign increment[direction][position] = group_enable[position/8] & value[direction][11];
     end
   end
 
@@ -71,8 +84,8 @@ module alf_classify (
     logic [32:0][WIDTH-1:0] rows;
 
     assign rows[31:0] = magnitude[direction];
-    assign rows[32][1] = negative[direction][0] & negative[direction][1];
-    assign rows[32][0] = negative[direction][0] ^ negative[direction][1];
+    assign rows[32][1] = increment[direction][0] & increment[direction][1];
+    assign rows[32][0] = increment[direction][0] ^ increment[direction][1];
     assign rows[32][WIDTH-1:2] = '0;
 
     alf_csa_tree #(
@@ -81,7 +94,7 @@ module alf_classify (
       .OUT_ROWS (FIRST_ROWS)
     ) u_tree (
       .rows     (rows),
-      .carry_in (negative[direction][2+:FIRST_SLOTS]),
+      .carry_in (increment[direction][2+:FIRST_SLOTS]),
       .sums     (first_sums[direction])
     );
   end
@@ -89,7 +102,7 @@ module alf_classify (
   always_ff @(posedge clk) begin
     for (int direction = 0; direction < 4; direction++) begin
       stage1_rows[direction] <= first_sums[direction];
-      stage1_negative[direction] <= negative[direction][31-:LATE_CORRECTIONS];
+      stage1_increment[direction] <= increment[direction][31-:LATE_CORRECTIONS];
     end
     stage1_scaled <= vb_mode == 2'd1 || vb_mode == 2'd2;
   end
@@ -130,7 +143,7 @@ module alf_classify (
       .OUT_ROWS (2)
     ) u_tree (
       .rows     (stage1_rows[direction]),
-      .carry_in ({1'b0, stage1_negative[direction]}),
+      .carry_in ({1'b0, stage1_increment[direction]}),
       .sums     (pair[direction])
     );
 

@@ -9,7 +9,7 @@ module alf_engine_queue
 
   output logic          start,
   output window_t       start_window,
-  output logic          drop,
+  output logic [2:0]    drops,
   output logic [1:0]    bank_inflight,
   output logic          engine_busy
 );
@@ -146,16 +146,18 @@ module alf_engine_queue
   end
 
   // drops and clock enable of the engine
-  logic overflow;
+  logic [2:0] completions;
+  logic [2:0] overflow;
 
-  assign overflow = added != {3'd0, complete[0]} + {3'd0, complete[1]} + {3'd0, complete[2]} + {3'd0, complete[3]};
+  assign completions = {2'd0, complete[0]} + {2'd0, complete[1]} + {2'd0, complete[2]} + {2'd0, complete[3]};
+  assign overflow = completions - added[2:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy_count <= 5'd0;
-      drop <= 1'b0;
+      drops <= 3'd0;
     end else begin
-      drop <= (has_head && head_late) || overflow;
+      drops <= {2'd0, has_head && head_late} + overflow;
       if (start) begin
         busy_count <= 5'(BUSY_EDGES);
       end else if (busy_count != 5'd0) begin

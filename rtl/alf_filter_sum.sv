@@ -36,18 +36,18 @@ module alf_filter_sum #(
     return WIDTH'(TAPS) * offset;
   endfunction
 
-  // The clip decisions compare the sample with bounds around the centre rather than testing the
-  // difference, so that they run beside the subtraction and the pair sum starts earlier.
-  function automatic logic signed [11:0] clipped_difference(logic [9:0] sample, logic [9:0] centre, logic [1:0] index,
-                                                           logic signed [11:0] upper, logic signed [11:0] lower);
-    logic signed [11:0] value;
-    value = $signed({2'b00, sample});
-    if (index != 2'd0 && value > upper) begin
-      return LIMIT[index];
-    end else if (index != 2'd0 && value < lower) begin
-      return -LIMIT[index];
-    end
-    return value - $signed({2'b00, centre});
+  // The clip decisions compare each sample with bounds around the centre, and every pair sum
+  // they can select is formed beside them, so that only a multiplexer follows the compares.
+  // a + b - 2 * centre takes one 3:2 step, whose free carry bit adds the one of the negation.
+  function automatic logic signed [11:0] unclipped_sum(logic [9:0] first, logic [9:0] second, logic [9:0] centre);
+    logic [11:0] doubled_inverted;
+    logic [11:0] sum;
+    logic [11:0] carry;
+    doubled_inverted = ~{1'b0, centre, 1'b0};
+    sum = {2'b00, first} ^ {2'b00, second} ^ doubled_inverted;
+    carry = {({1'b0, first} & {1'b0, second}) | ({1'b0, first} & doubled_inverted[10:0])
+             | ({1'b0, second} & doubled_inverted[10:0]), 1'b1};
+    return $signed(sum + carry);
   endfunction
 
   // clipped pair sums
@@ -66,19 +66,52 @@ module alf_filter_sum #(
   end
 
   for (genvar tap = 0; tap < TAPS; tap++) begin : pair
-    logic signed [11:0] clipped_a;
-    logic signed [11:0] clipped_b;
+    logic signed [11:0] value_a;
+    logic signed [11:0] value_b;
     logic signed [11:0] tap_upper;
     logic signed [11:0] tap_lower;
+    logic signed [11:0] tap_limit;
+    logic               clip;
+    logic               high_a;
+    logic               low_a;
+    logic               high_b;
+    logic               low_b;
+    logic signed [11:0] pair_sum;
     logic [7:0]         tap_coef;
     logic [DIGITS-1:0]  one;
     logic [DIGITS-1:0]  two;
     logic [DIGITS-1:0]  negative;
 
+    assign value_a = $signed({2'b00, pair_a[tap]});
+    assign value_b = $signed({2'b00, pair_b[tap]});
     assign tap_upper = upper[clip_idx[tap]];
     assign tap_lower = lower[clip_idx[tap]];
-    assign clipped_a = clipped_difference(pair_a[tap], center, clip_idx[tap], tap_upper, tap_lower);
-    assign clipped_b = clipped_difference(pair_b[tap], center, clip_idx[tap], tap_upper, tap_lower);
+    assign tap_limit = LIMIT[clip_idx[tap]];
+    assign clip = clip_idx[tap] != 2'd0;
+    assign high_a = clip && value_a > tap_upper;
+    assign low_a = clip && value_a < tap_lower;
+    assign high_b = clip && value_b > tap_upper;
+    assign low_b = clip && value_b < tap_lower;
+
+    always_comb begin
+      if (high_a && high_b) begin
+        pair_sum = tap_limit <<< 1;
+      end else if (low_a && low_b) begin
+        pair_sum = -(tap_limit <<< 1);
+      end else if ((high_a && low_b) || (low_a && high_b)) begin
+        pair_sum = 12'sd0;
+      end else if (high_a) begin
+        pair_sum = value_b - tap_lower;
+      end else if (low_a) begin
+        pair_sum = value_b - tap_upper;
+      end else if (high_b) begin
+        pair_sum = value_a - tap_lower;
+      end else if (low_b) begin
+        pair_sum = value_a - tap_upper;
+      end else begin
+        pair_sum = unclipped_sum(pair_a[tap], pair_b[tap], center);
+      end
+    end
 
     // a disabled filter gets zero coefficients, which return the centre sample
     assign tap_coef = enable ? coef[tap] : 8'd0;
@@ -94,7 +127,7 @@ module alf_filter_sum #(
     );
 
     always_ff @(posedge clk) begin
-      stage1_pair_sum[tap] <= clipped_a + clipped_b;
+      stage1_pair_sum[tap] <= pair_sum;
       stage1_one[tap] <= one;
       stage1_two[tap] <= two;
       stage1_negative[tap] <= negative;

@@ -26,7 +26,7 @@ module alf_regs (
   input  logic         picture_start,
   input  logic [1:0]   bank_inflight,
   input  logic         rule_break,
-  input  logic         drop
+  input  logic [2:0]   drops
 );
 
   logic         core_running;
@@ -107,7 +107,7 @@ module alf_regs (
     .picture_start    (picture_start),
     .bank_inflight    (bank_inflight),
     .rule_break       (rule_break),
-    .drop             (drop)
+    .drops            (drops)
   );
 
 endmodule

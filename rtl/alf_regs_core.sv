@@ -21,7 +21,7 @@ module alf_regs_core (
   input  logic         picture_start,
   input  logic [1:0]   bank_inflight,
   input  logic         rule_break,
-  input  logic         drop
+  input  logic [2:0]   drops
 );
 
   localparam logic [2:0] INDEX_PICTURE_SIZE = 3'd1;
@@ -142,6 +142,11 @@ module alf_regs_core (
   assign clear_rule = register_write & (index == INDEX_STATUS) & write_data[0];
   assign clear_drop = register_write & (index == INDEX_STATUS) & write_data[1];
 
+  // several windows can be dropped at one edge
+  logic [16:0] drop_sum;
+
+  assign drop_sum = {1'b0, drop_count} + {14'd0, drops};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rule_error <= 1'b0;
@@ -150,7 +155,7 @@ module alf_regs_core (
       drop_count <= 16'd0;
     end else begin
       rule_error <= rule_break | (rule_error & ~clear_rule);
-      drop_error <= drop | (drop_error & ~clear_drop);
+      drop_error <= (drops != 3'd0) | (drop_error & ~clear_drop);
 
       if (clear_rule) begin
         rule_count <= {15'd0, rule_break};
@@ -159,9 +164,11 @@ module alf_regs_core (
       end
 
       if (clear_drop) begin
-        drop_count <= {15'd0, drop};
-      end else if (drop && drop_count != 16'hFFFF) begin
-        drop_count <= drop_count + 16'd1;
+        drop_count <= {13'd0, drops};
+      end else if (drop_sum[16]) begin
+        drop_count <= 16'hFFFF;
+      end else begin
+        drop_count <= drop_sum[15:0];
       end
     end
   end

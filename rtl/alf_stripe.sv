@@ -17,7 +17,7 @@ module alf_stripe
   output logic                         picture_start,
   output logic [1:0]                   bank_inflight,
   output logic                         rule_break,
-  output logic                         drop,
+  output logic [2:0]                   drops,
 
   input  logic                         lane_clk,
   output logic                         engine_busy,
@@ -411,7 +411,7 @@ module alf_stripe
     .completed     (completed),
     .start         (start),
     .start_window  (start_window),
-    .drop          (drop),
+    .drops         (drops),
     .bank_inflight (bank_inflight),
     .engine_busy   (engine_busy)
   );

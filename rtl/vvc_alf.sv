@@ -58,7 +58,7 @@ module vvc_alf
   logic         picture_start;
   logic [1:0]   bank_inflight;
   logic         rule_break;
-  logic         drop;
+  logic [2:0]   drops;
 
   alf_regs u_regs (
     .fabric_clk       (fabric_clk),
@@ -90,7 +90,7 @@ module vvc_alf
     .picture_start    (picture_start),
     .bank_inflight    (bank_inflight),
     .rule_break       (rule_break),
-    .drop             (drop)
+    .drops            (drops)
   );
 
   // clock gate of the classifier and the lanes, held open while the core is in reset
@@ -144,7 +144,7 @@ module vvc_alf
     .picture_start    (picture_start),
     .bank_inflight    (bank_inflight),
     .rule_break       (rule_break),
-    .drop             (drop),
+    .drops            (drops),
     .lane_clk         (engine_clk),
     .engine_busy      (engine_busy),
     .block_valid      (block_valid),

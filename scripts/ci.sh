@@ -8,6 +8,7 @@ steps=(
     "model-test"
     "check-cases"
     "bench"
+    "fourstate"
     "mutants"
     "ci-flow"
     "early"

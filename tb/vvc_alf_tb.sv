@@ -1,0 +1,2123 @@
+`timescale 1ns/1ps
+
+module vvc_alf_tb;
+
+  localparam int MAX_BEATS = 1 << 17;
+  localparam int MAX_WRITES = 4096;
+  localparam int MAX_TRANSFERS = 4096;
+  localparam int MAX_CAPTURE = 1024;
+  localparam int MAX_PICTURES = 64;
+  localparam int PRINT_LIMIT = 15;
+
+  localparam real FABRIC_PERIOD = 2.5;
+  localparam real FABRIC_PHASE = 0.37;
+  localparam real SAMPLE_LEAD = 0.05;
+
+  localparam int SLOT = 8;
+  localparam int RULE_GAP = 16;
+  localparam int ENGINE_DEPTH = 20;
+  localparam int MAX_WAIT = 24;
+  localparam int LATENCY_BOUND = 28;
+  localparam int PICTURE_START = 266;
+
+  localparam logic [15:0] ID_REG = 16'h0000;
+  localparam logic [15:0] PICTURE_SIZE_REG = 16'h0004;
+  localparam logic [15:0] CTU_SIZE_REG = 16'h0008;
+  localparam logic [15:0] BANK_REG = 16'h000C;
+  localparam logic [15:0] STATUS_REG = 16'h0010;
+  localparam logic [15:0] ERROR_COUNT_REG = 16'h0014;
+  localparam logic [15:0] COEF_BASE = 16'h1000;
+  localparam logic [15:0] COEF_LAST = 16'h1FFC;
+  localparam logic [31:0] ID_VALUE = 32'h414C4601;
+
+  localparam logic [1:0] IDLE = 2'b00;
+  localparam logic [1:0] BUSY = 2'b01;
+  localparam logic [1:0] NONSEQ = 2'b10;
+  localparam logic [1:0] SEQ = 2'b11;
+
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic in_valid = 1'b0;
+  logic [271:0] in_data = '0;
+  logic out_valid;
+  logic [271:0] out_data;
+
+  logic fabric_clk = 1'b0;
+  logic ahb_hresetn = 1'b0;
+  logic ahb_hsel = 1'b0;
+  logic [15:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = IDLE;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  // another slave's wait state, for the hready term of the address decode
+  logic force_hready_low = 1'b0;
+  assign ahb_hready = ahb_hreadyout && !force_hready_low;
+
+  vvc_alf dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .in_valid(in_valid),
+    .in_data(in_data),
+    .out_valid(out_valid),
+    .out_data(out_data),
+    .fabric_clk(fabric_clk),
+    .ahb_hresetn(ahb_hresetn),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // core reset level asked for by the test steps
+  logic core_reset_level = 1'b0;
+  event core_reset_change;
+
+  // clocks
+
+  real core_period = 1.0;
+  longint core_edge = 0;
+  longint fabric_edge = 0;
+
+  // verdict
+
+  int failures = 0;
+  bit finished = 1'b0;
+
+  realtime watchdog_deadline = 50000.0;
+
+  // input stream
+
+  longint stream_edge [MAX_BEATS];
+  logic [271:0] stream_data [MAX_BEATS];
+  longint stream_head = 0;
+  longint stream_tail = 0;
+
+  // output check
+
+  longint expect_edge [MAX_BEATS];
+  logic [271:0] expect_data [MAX_BEATS];
+  bit expect_capture [MAX_BEATS];
+  bit expect_exact [MAX_BEATS];
+  longint expect_head = 0;
+  longint expect_tail = 0;
+  longint expect_last_edge = 0;
+
+  longint observed_edge [MAX_BEATS];
+  int observed_count = 0;
+  int edge_only_count = 0;
+  logic [271:0] captured [MAX_CAPTURE];
+  int captured_count = 0;
+  int output_errors = 0;
+  longint play_origin = 0;
+
+  bit core_judged = 1'b0;
+  bit held_known = 1'b0;
+  logic [271:0] held_out_data = '0;
+
+  // AHB-Lite master
+
+  logic [15:0] transfer_address [MAX_TRANSFERS];
+  logic transfer_write [MAX_TRANSFERS];
+  logic [31:0] transfer_wdata [MAX_TRANSFERS];
+  logic [2:0] transfer_size [MAX_TRANSFERS];
+  logic [1:0] transfer_trans [MAX_TRANSFERS];
+  logic transfer_select [MAX_TRANSFERS];
+  int transfer_hold [MAX_TRANSFERS];
+  int transfer_wait_limit [MAX_TRANSFERS];
+  bit transfer_accepted [MAX_TRANSFERS];
+  bit transfer_done [MAX_TRANSFERS];
+  bit transfer_lost [MAX_TRANSFERS];
+  logic transfer_error [MAX_TRANSFERS];
+  logic [31:0] transfer_rdata [MAX_TRANSFERS];
+  int transfer_waits [MAX_TRANSFERS];
+  realtime transfer_accept_time [MAX_TRANSFERS];
+  realtime transfer_end_time [MAX_TRANSFERS];
+  int transfers_issued = 0;
+  int transfers_presented = 0;
+
+  bit bus_reset = 1'b1;
+  bit fabric_judged = 1'b0;
+  realtime bus_release_time = 0.0;
+
+  // test cases
+
+  logic [303:0] beat_lines [MAX_BEATS];
+  logic [303:0] expect_lines [MAX_BEATS];
+  logic [47:0] regs_lines [MAX_WRITES];
+  logic [47:0] regs_b_lines [MAX_WRITES];
+  int beat_count = 0;
+  int expect_count = 0;
+  int regs_count = 0;
+  int regs_b_count = 0;
+  string case_name = "";
+  string info_lines [$];
+
+  // stream model: window completion and engine schedule of the interface specification
+
+  longint source_edge [MAX_BEATS];
+  logic [271:0] source_data [MAX_BEATS];
+  int source_count = 0;
+  logic [31:0] picture_size_of [MAX_PICTURES];
+  logic [31:0] ctu_code_of [MAX_PICTURES];
+
+  longint model_edge [MAX_BEATS];
+  longint model_complete [MAX_BEATS];
+  int model_source [MAX_BEATS];
+  bit model_steady [MAX_BEATS];
+  bit model_exact [MAX_BEATS];
+  int model_count = 0;
+  int model_drops = 0;
+  int model_rule_breaks = 0;
+  int model_pictures = 0;
+  int picture_first_beat [MAX_PICTURES];
+
+  int picture_width = 8;
+  int picture_height = 8;
+  int ctu_size = 32;
+  int tile_columns = 2;
+  int ctu_rows = 1;
+
+  // playback
+
+  int active_bank = 0;
+  logic [31:0] bypass_side = 32'h0000_00F8;
+
+  // core reset
+
+  bit traffic_stop = 1'b0;
+  realtime core_down_time = 1.0e12;
+  realtime core_up_time = 1.0e12;
+  int traffic_count = 0;
+  int traffic_refused = 0;
+  int traffic_served = 0;
+
+  // test steps are class methods, which Verilator compiles once rather than at every call
+  // a method never writes a design input, because Verilator does not wake the design's logic on that write
+  class bench_runner;
+
+    // clock edges
+
+    function realtime core_edge_time(longint index);
+      return (index - 0.5) * core_period;
+    endfunction
+
+    function realtime fabric_edge_time(longint index);
+      return FABRIC_PHASE + (index - 1) * FABRIC_PERIOD;
+    endfunction
+
+    function longint first_core_edge_after(realtime moment);
+      longint index;
+      index = longint'($floor(moment / core_period + 0.5)) + 1;
+      while (core_edge_time(index - 1) > moment)
+        index--;
+      while (core_edge_time(index) <= moment)
+        index++;
+      return index;
+    endfunction
+
+    task wait_core_edge(longint index);
+      while (core_edge < index)
+        @(posedge core_clk);
+    endtask
+
+    task wait_fabric_edge(longint index);
+      while (fabric_edge < index)
+        @(posedge fabric_clk);
+    endtask
+
+    function void drive_core_reset(logic level);
+      core_reset_level = level;
+      -> core_reset_change;
+    endfunction
+
+    // verdict
+
+    // $finish lets the calling process run on to its next wait, so nothing prints after the verdict
+    function void note(string message);
+      if (!finished)
+        $display("%s", message);
+    endfunction
+
+    function void fail(string message);
+      failures++;
+      if (failures <= PRINT_LIMIT)
+        note($sformatf("FAIL at %.1f ns: %s", $realtime, message));
+    endfunction
+
+    function void finish_run();
+      if (finished)
+        return;
+      if (failures > PRINT_LIMIT)
+        note($sformatf("%0d failures in all", failures));
+      note(failures == 0 ? "BENCH PASS" : "BENCH FAIL");
+      finished = 1'b1;
+      $finish;
+    endfunction
+
+    function void abort(string message);
+      fail(message);
+      finish_run();
+    endfunction
+
+    function void arm_watchdog(realtime span);
+      watchdog_deadline = $realtime + span;
+    endfunction
+
+    function realtime case_span(realtime extra);
+      realtime edges;
+      edges = real'(expect_lines[expect_count][303:272]) + 4000.0;
+      return extra + edges * core_period;
+    endfunction
+
+    function logic [271:0] random_beat();
+      logic [287:0] bits;
+      bits = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      return bits[271:0];
+    endfunction
+
+    // input stream
+
+    function int ring(longint index);
+      return int'(index % MAX_BEATS);
+    endfunction
+
+    function void stream_push(longint at_edge, logic [271:0] data);
+      if (stream_tail - stream_head >= MAX_BEATS)
+        abort("bench: input queue full");
+      if (stream_tail > stream_head && at_edge <= stream_edge[ring(stream_tail - 1)])
+        abort($sformatf("bench: beat at edge %0d queued out of order", at_edge));
+      stream_edge[ring(stream_tail)] = at_edge;
+      stream_data[ring(stream_tail)] = data;
+      stream_tail++;
+    endfunction
+
+    function void stream_cut(longint from_edge);
+      while (stream_tail > stream_head && stream_edge[ring(stream_tail - 1)] >= from_edge)
+        stream_tail--;
+    endfunction
+
+    // output check
+
+    function void expect_push(longint at_edge, logic [271:0] data, bit capture, bit exact);
+      if (expect_tail - expect_head >= MAX_BEATS)
+        abort("bench: output queue full");
+      if (expect_tail > expect_head && at_edge <= expect_edge[ring(expect_tail - 1)])
+        abort($sformatf("bench: output at edge %0d expected out of order", at_edge));
+      expect_edge[ring(expect_tail)] = at_edge;
+      expect_data[ring(expect_tail)] = data;
+      expect_capture[ring(expect_tail)] = capture;
+      expect_exact[ring(expect_tail)] = exact;
+      expect_tail++;
+      if (at_edge > expect_last_edge)
+        expect_last_edge = at_edge;
+    endfunction
+
+    function void expect_cut(longint after_edge);
+      while (expect_tail > expect_head && expect_edge[ring(expect_tail - 1)] > after_edge)
+        expect_tail--;
+      if (expect_last_edge > after_edge)
+        expect_last_edge = after_edge;
+    endfunction
+
+    function string fields_differing(logic [271:0] expected, logic [271:0] actual);
+      string names;
+      names = "";
+      if (expected[159:0] !== actual[159:0])
+        names = {names, " luma"};
+      if (expected[199:160] !== actual[199:160])
+        names = {names, " cb"};
+      if (expected[239:200] !== actual[239:200])
+        names = {names, " cr"};
+      if (expected[271:240] !== actual[271:240])
+        names = {names, " side"};
+      return names;
+    endfunction
+
+    function void check_output(longint at_edge);
+      int slot;
+      if (expect_head < expect_tail && expect_edge[ring(expect_head)] < at_edge)
+        abort("bench: output check fell behind");
+      if (expect_head < expect_tail && expect_edge[ring(expect_head)] == at_edge) begin
+        slot = ring(expect_head);
+        expect_head++;
+        if (out_valid !== 1'b1) begin
+          output_errors++;
+          fail($sformatf("output %0d missing: out_valid low at edge %0d", observed_count, at_edge - play_origin));
+        end else begin
+          if (expect_capture[slot]) begin
+            if (captured_count < MAX_CAPTURE)
+              captured[captured_count] = out_data;
+            captured_count++;
+          end else if (!expect_exact[slot]) begin
+            edge_only_count++;
+          end else if (out_data !== expect_data[slot]) begin
+            output_errors++;
+            fail($sformatf("output %0d at edge %0d:%s differ, expected %h got %h", observed_count,
+                           at_edge - play_origin, fields_differing(expect_data[slot], out_data),
+                           expect_data[slot], out_data));
+          end
+          if (observed_count < MAX_BEATS)
+            observed_edge[observed_count] = at_edge;
+          observed_count++;
+        end
+      end else if (out_valid !== 1'b0) begin
+        output_errors++;
+        fail($sformatf("out_valid high at edge %0d where no output is due", at_edge - play_origin));
+      end else if (held_known && out_data !== held_out_data) begin
+        output_errors++;
+        fail($sformatf("out_data changed at edge %0d while out_valid was low", at_edge - play_origin));
+      end
+      held_out_data = out_data;
+      held_known = 1'b1;
+    endfunction
+
+    task wait_outputs(longint tail);
+      while (stream_head < stream_tail || expect_head < expect_tail || core_edge < expect_last_edge + tail)
+        @(posedge core_clk);
+    endtask
+
+    // AHB-Lite master
+
+    function int tslot(int id);
+      return id % MAX_TRANSFERS;
+    endfunction
+
+    function int ahb_issue(logic [15:0] address, logic write, logic [31:0] wdata,
+                                     logic [2:0] size = 3'd2, logic [1:0] trans = NONSEQ,
+                                     logic select = 1'b1, int hold = 0, int wait_limit = 2000);
+      int id;
+      int slot;
+      id = transfers_issued;
+      slot = tslot(id);
+      if (id - transfers_presented >= MAX_TRANSFERS - 4)
+        abort("bench: transfer queue full");
+      transfer_address[slot] = address;
+      transfer_write[slot] = write;
+      transfer_wdata[slot] = wdata;
+      transfer_size[slot] = size;
+      transfer_trans[slot] = trans;
+      transfer_select[slot] = select;
+      transfer_hold[slot] = hold;
+      transfer_wait_limit[slot] = wait_limit;
+      transfer_accepted[slot] = 1'b0;
+      transfer_done[slot] = 1'b0;
+      transfer_lost[slot] = 1'b0;
+      transfer_error[slot] = 1'b0;
+      transfer_rdata[slot] = '0;
+      transfer_waits[slot] = 0;
+      transfer_accept_time[slot] = 0.0;
+      transfer_end_time[slot] = 0.0;
+      transfers_issued++;
+      return id;
+    endfunction
+
+    task ahb_wait(int id);
+      while (!transfer_done[tslot(id)])
+        @(posedge fabric_clk);
+    endtask
+
+    task ahb_wait_accepted(int id);
+      while (!transfer_accepted[tslot(id)] && !transfer_done[tslot(id)])
+        @(posedge fabric_clk);
+    endtask
+
+    task ahb_wait_idle();
+      if (transfers_issued > 0)
+        ahb_wait(transfers_issued - 1);
+    endtask
+
+    function string transfer_name(int id);
+      int slot;
+      slot = tslot(id);
+      return $sformatf("%s %h (size %0d, htrans %0d)", transfer_write[slot] ? "write of" : "read of",
+                       transfer_address[slot], transfer_size[slot], transfer_trans[slot]);
+    endfunction
+
+    function void finish_transfer(int id, logic error, logic [31:0] rdata, bit lost);
+      int slot;
+      slot = tslot(id);
+      transfer_error[slot] = error;
+      transfer_rdata[slot] = rdata;
+      transfer_lost[slot] = lost;
+      transfer_end_time[slot] = $realtime + SAMPLE_LEAD;
+      transfer_done[slot] = 1'b1;
+    endfunction
+
+
+    // register access
+
+    function logic [31:0] readable_bits(logic [15:0] address);
+      case (address)
+        PICTURE_SIZE_REG: return 32'h03FF03FF;
+        CTU_SIZE_REG: return 32'h00000003;
+        BANK_REG: return 32'h00000007;
+        STATUS_REG: return 32'h00000003;
+        default: return 32'hFFFFFFFF;
+      endcase
+    endfunction
+
+    function bit coefficient_lane_write(logic [15:0] address, logic write);
+      return write && address >= COEF_BASE && address <= COEF_LAST && address[3:2] != 2'd3;
+    endfunction
+
+    function bit zero_wait_access(logic [15:0] address, logic write);
+      return (!write && address == ID_REG) || coefficient_lane_write(address, write);
+    endfunction
+
+    function void check_okay(int id, string what);
+      int slot;
+      slot = tslot(id);
+      if (transfer_lost[slot])
+        fail($sformatf("%s%s got no response", what, transfer_name(id)));
+      else if (transfer_error[slot])
+        fail($sformatf("%s%s got ERROR", what, transfer_name(id)));
+      else if (zero_wait_access(transfer_address[slot], transfer_write[slot]) && transfer_waits[slot] != 0)
+        fail($sformatf("%s%s took %0d wait states", what, transfer_name(id), transfer_waits[slot]));
+      else if (!zero_wait_access(transfer_address[slot], transfer_write[slot]) && transfer_waits[slot] == 0)
+        fail($sformatf("%s%s took no wait state to cross", what, transfer_name(id)));
+      else if (!transfer_write[slot] && (transfer_rdata[slot] & ~readable_bits(transfer_address[slot])) != 0)
+        fail($sformatf("%s%s returned %h with reserved bits set", what, transfer_name(id), transfer_rdata[slot]));
+    endfunction
+
+    task reg_write(logic [15:0] address, logic [31:0] data, string what = "");
+      int id;
+      id = ahb_issue(address, 1'b1, data);
+      ahb_wait(id);
+      check_okay(id, what);
+    endtask
+
+    task reg_read(logic [15:0] address, output logic [31:0] data, input string what = "");
+      int id;
+      id = ahb_issue(address, 1'b0, '0);
+      ahb_wait(id);
+      check_okay(id, what);
+      data = transfer_rdata[tslot(id)];
+    endtask
+
+    task reg_expect(logic [15:0] address, logic [31:0] expected, logic [31:0] mask = '1, string what = "");
+      logic [31:0] value;
+      reg_read(address, value, what);
+      if ((value & mask) !== (expected & mask))
+        fail($sformatf("%sregister %h reads %h, expected %h (mask %h)", what, address, value, expected, mask));
+    endtask
+
+    task expect_error(logic [15:0] address, logic write, logic [31:0] data, logic [2:0] size = 3'd2,
+                                string what = "");
+      int id;
+      id = ahb_issue(address, write, data, size);
+      ahb_wait(id);
+      if (transfer_lost[tslot(id)] || !transfer_error[tslot(id)])
+        fail($sformatf("%s%s was not answered with ERROR", what, transfer_name(id)));
+      else if (transfer_waits[tslot(id)] != 0)
+        fail($sformatf("%s%s took %0d wait states before ERROR", what, transfer_name(id), transfer_waits[tslot(id)]));
+    endtask
+
+    task write_word(int word, logic [127:0] value, string what = "");
+      for (int lane = 0; lane < 4; lane++)
+        reg_write(COEF_BASE + 16'(16 * word + 4 * lane), value[32 * lane +: 32], what);
+    endtask
+
+    // test cases
+
+    function bit file_exists(string path);
+      int handle;
+      handle = $fopen(path, "r");
+      if (handle == 0)
+        return 1'b0;
+      $fclose(handle);
+      return 1'b1;
+    endfunction
+
+    function void need_file(string path);
+      if (!file_exists(path))
+        abort($sformatf("cannot read %s", path));
+    endfunction
+
+    task load_case(string name);
+      string folder;
+      string path;
+      string line;
+      int handle;
+      folder = {"tests/cases/", name};
+      case_name = name;
+
+      path = {folder, "/beats.hex"};
+      need_file(path);
+      foreach (beat_lines[i])
+        beat_lines[i] = '1;
+      $readmemh(path, beat_lines);
+      beat_count = int'(beat_lines[0][31:0]);
+      if (beat_count > MAX_BEATS - 2 || beat_lines[beat_count] === '1 || beat_lines[beat_count + 1] !== '1)
+        abort($sformatf("%s does not hold the beats that its first line gives", path));
+
+      path = {folder, "/expect.hex"};
+      need_file(path);
+      foreach (expect_lines[i])
+        expect_lines[i] = '1;
+      $readmemh(path, expect_lines);
+      expect_count = int'(expect_lines[0][31:0]);
+      if (expect_count > MAX_BEATS - 2 || expect_lines[expect_count] === '1 || expect_lines[expect_count + 1] !== '1)
+        abort($sformatf("%s does not hold the outputs that its first line gives", path));
+
+      path = {folder, "/regs.hex"};
+      need_file(path);
+      foreach (regs_lines[i])
+        regs_lines[i] = '1;
+      $readmemh(path, regs_lines);
+      regs_count = int'(regs_lines[0][31:0]);
+      if (regs_count > MAX_TRANSFERS / 2 || regs_lines[regs_count] === '1 || regs_lines[regs_count + 1] !== '1)
+        abort($sformatf("%s does not hold the writes that its first line gives", path));
+
+      regs_b_count = 0;
+      path = {folder, "/regs_b.hex"};
+      if (file_exists(path)) begin
+        foreach (regs_b_lines[i])
+          regs_b_lines[i] = '1;
+        $readmemh(path, regs_b_lines);
+        regs_b_count = int'(regs_b_lines[0][31:0]);
+        if (regs_b_count > MAX_TRANSFERS / 2 || regs_b_lines[regs_b_count] === '1 || regs_b_lines[regs_b_count + 1] !== '1)
+          abort($sformatf("%s does not hold the writes that its first line gives", path));
+      end
+
+      path = {folder, "/info.txt"};
+      need_file(path);
+      info_lines.delete();
+      handle = $fopen(path, "r");
+      while ($fgets(line, handle) > 0)
+        info_lines.push_back(line);
+      $fclose(handle);
+
+      for (int i = 2; i <= beat_count; i++)
+        if (beat_lines[i][303:272] <= beat_lines[i - 1][303:272])
+          abort($sformatf("%s: beat %0d does not follow the one before it", name, i - 1));
+      for (int i = 2; i <= expect_count; i++)
+        if (expect_lines[i][303:272] <= expect_lines[i - 1][303:272])
+          abort($sformatf("%s: output %0d does not follow the one before it", name, i - 1));
+    endtask
+
+    function bit info_number(string key, output real value);
+      string name;
+      value = 0.0;
+      foreach (info_lines[i])
+        if ($sscanf(info_lines[i], "%s %f", name, value) == 2 && name == key)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function real info_required(string key);
+      real value;
+      if (!info_number(key, value))
+        abort($sformatf("%s: info.txt gives no %s", case_name, key));
+      return value;
+    endfunction
+
+    // stream model: window completion and engine schedule of the interface specification
+
+    function void set_geometry(logic [31:0] picture_size, logic [31:0] ctu_code);
+      picture_width = (int'(picture_size[9:0]) + 1) * 8;
+      picture_height = (int'(picture_size[25:16]) + 1) * 8;
+      ctu_size = ctu_code[1:0] == 2'd0 ? 32 : ctu_code[1:0] == 2'd1 ? 64 : 128;
+      tile_columns = picture_width / 4;
+      ctu_rows = (picture_height + ctu_size - 1) / ctu_size;
+    endfunction
+
+    function int row_height(int ctu_row);
+      return ctu_row == ctu_rows - 1 ? picture_height - ctu_row * ctu_size : ctu_size;
+    endfunction
+
+    function int beat_index(int column, int row);
+      int ctu_row;
+      ctu_row = row / ctu_size;
+      return tile_columns * ctu_row * (ctu_size / 4) + column * (row_height(ctu_row) / 4) + (row % ctu_size) / 4;
+    endfunction
+
+    function void beat_place(int beat, output int column, output int row);
+      int per_ctu_row;
+      int ctu_row;
+      int offset;
+      int per_column;
+      per_ctu_row = tile_columns * (ctu_size / 4);
+      ctu_row = beat / per_ctu_row;
+      if (ctu_row > ctu_rows - 1)
+        ctu_row = ctu_rows - 1;
+      offset = beat - ctu_row * per_ctu_row;
+      per_column = row_height(ctu_row) / 4;
+      column = offset / per_column;
+      row = ctu_row * ctu_size + (offset % per_column) * 4;
+    endfunction
+
+    function int completing_beat(int column, int row);
+      int boundary_row;
+      int last_row;
+      int needed_row;
+      int needed_column;
+      boundary_row = (row + 4) / ctu_size;
+      if (boundary_row < ctu_rows - 1 || (boundary_row == ctu_rows - 1 && picture_height % ctu_size == 0))
+        last_row = (boundary_row + 1) * ctu_size - 5;
+      else
+        last_row = picture_height - 1;
+      needed_row = row + 6 < last_row ? row + 6 : last_row;
+      needed_column = column + 1 < tile_columns ? column + 1 : tile_columns - 1;
+      return beat_index(needed_column, needed_row - needed_row % 4);
+    endfunction
+
+    function int required_gap(int beat);
+      int column;
+      int row;
+      int previous_column;
+      int previous_row;
+      bit new_column;
+      if (beat == 0)
+        return SLOT;
+      beat_place(beat, column, row);
+      beat_place(beat - 1, previous_column, previous_row);
+      new_column = column != previous_column || row / ctu_size != previous_row / ctu_size;
+      if (new_column && previous_row >= (ctu_rows - 1) * ctu_size)
+        return RULE_GAP;
+      if (column == tile_columns - 1 && !new_column)
+        return RULE_GAP;
+      return SLOT;
+    endfunction
+
+    function void run_model();
+      longint keys [$];
+      longint last_start;
+      longint previous_edge;
+      longint complete;
+      longint start;
+      bit engine_started;
+      int first;
+      int last;
+      int beats;
+      int completion;
+      int column;
+      int row;
+      int done_column;
+      int done_row;
+      bit broken;
+
+      model_count = 0;
+      model_drops = 0;
+      model_rule_breaks = 0;
+      model_pictures = 0;
+      engine_started = 1'b0;
+      last_start = 0;
+      previous_edge = -1000;
+      first = 0;
+      while (first < source_count && !source_data[first][PICTURE_START])
+        first++;
+
+      while (first < source_count) begin
+        last = first + 1;
+        while (last < source_count && !source_data[last][PICTURE_START])
+          last++;
+        beats = last - first;
+        if (model_pictures >= MAX_PICTURES)
+          abort("bench: too many pictures in one stream");
+        picture_first_beat[model_pictures] = first;
+        set_geometry(picture_size_of[model_pictures], ctu_code_of[model_pictures]);
+        model_pictures++;
+        if (beats > tile_columns * picture_height / 4)
+          abort($sformatf("bench: a %0dx%0d picture cannot hold %0d beats", picture_width, picture_height, beats));
+
+        broken = 1'b0;
+        for (int n = 0; n < beats; n++) begin
+          if (source_edge[first + n] - previous_edge < required_gap(n)) begin
+            model_rule_breaks++;
+            broken = 1'b1;
+          end
+          previous_edge = source_edge[first + n];
+        end
+
+        keys.delete();
+        for (column = 0; column < tile_columns; column++)
+          for (row = 0; row < picture_height; row += 4) begin
+            completion = completing_beat(column, row);
+            if (completion < beats)
+              keys.push_back((longint'(completion) << 24) | (longint'(row / 4) << 11) | longint'(column));
+          end
+        keys.sort();
+
+        foreach (keys[i]) begin
+          completion = int'(keys[i] >> 24);
+          row = int'((keys[i] >> 11) & 'h7FF) * 4;
+          column = int'(keys[i] & 'h7FF);
+          complete = source_edge[first + completion];
+          start = engine_started && last_start + SLOT > complete ? last_start + SLOT : complete;
+          if (start - complete > MAX_WAIT) begin
+            model_drops++;
+            continue;
+          end
+          engine_started = 1'b1;
+          last_start = start;
+          beat_place(completion, done_column, done_row);
+          model_edge[model_count] = start + ENGINE_DEPTH;
+          model_complete[model_count] = complete;
+          model_source[model_count] = first + beat_index(column, row);
+          model_steady[model_count] = done_column > 0 && done_column < tile_columns - 1 &&
+                                      done_row / ctu_size > 0 && done_row / ctu_size < ctu_rows - 1;
+          model_exact[model_count] = !broken;
+          model_count++;
+        end
+        first = last;
+      end
+    endfunction
+
+    function void source_from_case();
+      source_count = beat_count;
+      for (int i = 0; i < beat_count; i++) begin
+        source_edge[i] = longint'(beat_lines[i + 1][303:272]);
+        source_data[i] = beat_lines[i + 1][271:0];
+      end
+    endfunction
+
+    function void configuration_from_case();
+      logic [31:0] size;
+      logic [31:0] code;
+      size = 32'hFFFFFFFF;
+      code = 32'hFFFFFFFF;
+      for (int i = 1; i <= regs_count; i++) begin
+        if (regs_lines[i][47:32] == PICTURE_SIZE_REG)
+          size = regs_lines[i][31:0];
+        if (regs_lines[i][47:32] == CTU_SIZE_REG)
+          code = regs_lines[i][31:0];
+      end
+      if (size === 32'hFFFFFFFF || code === 32'hFFFFFFFF)
+        abort($sformatf("%s: regs.hex does not set the picture and CTU size", case_name));
+      picture_size_of[0] = size;
+      ctu_code_of[0] = code;
+      for (int i = 1; i <= regs_b_count; i++) begin
+        if (regs_b_lines[i][47:32] == PICTURE_SIZE_REG)
+          size = regs_b_lines[i][31:0];
+        if (regs_b_lines[i][47:32] == CTU_SIZE_REG)
+          code = regs_b_lines[i][31:0];
+      end
+      for (int p = 1; p < MAX_PICTURES; p++) begin
+        picture_size_of[p] = size;
+        ctu_code_of[p] = code;
+      end
+    endfunction
+
+    function void same_configuration(logic [31:0] size, logic [31:0] code);
+      for (int p = 0; p < MAX_PICTURES; p++) begin
+        picture_size_of[p] = size;
+        ctu_code_of[p] = code;
+      end
+    endfunction
+
+    // the case's own file against the schedule that the bench derives from its beats
+    task check_case_against_model();
+      real value;
+      run_model();
+      if (model_count != expect_count)
+        fail($sformatf("%s: the schedule gives %0d outputs, expect.hex %0d", case_name, model_count, expect_count));
+      for (int k = 0; k < model_count && k < expect_count; k++)
+        if (model_edge[k] != longint'(expect_lines[k + 1][303:272])) begin
+          fail($sformatf("%s: the schedule puts output %0d at edge %0d, expect.hex at %0d", case_name, k,
+                         model_edge[k], expect_lines[k + 1][303:272]));
+          break;
+        end
+      if (int'(info_required("beats")) != beat_count || int'(info_required("outputs")) != expect_count)
+        fail($sformatf("%s: info.txt counts differ from the files", case_name));
+      if (int'(info_required("rule_breaks")) != model_rule_breaks)
+        fail($sformatf("%s: %0d rule breaks in the stream, info.txt gives %0d", case_name, model_rule_breaks,
+                       int'(info_required("rule_breaks"))));
+      if (int'(info_required("drops")) != model_drops)
+        fail($sformatf("%s: %0d drops by the schedule, info.txt gives %0d", case_name, model_drops,
+                       int'(info_required("drops"))));
+      for (int p = 0; p < model_pictures; p++) begin
+        set_geometry(picture_size_of[p], ctu_code_of[p]);
+        if (int'(info_required($sformatf("picture%0d_width", p))) != picture_width ||
+            int'(info_required($sformatf("picture%0d_height", p))) != picture_height ||
+            int'(info_required($sformatf("picture%0d_ctu_size", p))) != ctu_size)
+          fail($sformatf("%s: picture %0d size differs between regs.hex and info.txt", case_name, p));
+      end
+    endtask
+
+    // playback
+
+    function void push_source(longint origin);
+      for (int i = 0; i < source_count; i++)
+        stream_push(origin + source_edge[i], source_data[i]);
+    endfunction
+
+    // a picture with a broken slot rule has only the edges of its outputs judged
+    function void push_case_outputs(longint origin);
+      for (int k = 1; k <= expect_count; k++)
+        expect_push(origin + longint'(expect_lines[k][303:272]), expect_lines[k][271:0], 1'b0,
+                    k > model_count || model_exact[k - 1]);
+    endfunction
+
+    function void push_model_outputs(longint origin, bit capture);
+      for (int k = 0; k < model_count; k++)
+        expect_push(origin + model_edge[k], source_data[model_source[k]], capture, model_exact[k]);
+    endfunction
+
+    task start_stream(output longint origin);
+      @(posedge core_clk);
+      origin = core_edge + 1;
+      play_origin = origin;
+      observed_count = 0;
+      edge_only_count = 0;
+      captured_count = 0;
+    endtask
+
+    task program_case(bit second_list, bit coefficients, bit configuration, bit bank);
+      int first_id;
+      int last_id;
+      int id;
+      int count;
+      logic [47:0] line;
+      bit chosen;
+      first_id = -1;
+      last_id = -1;
+      count = second_list ? regs_b_count : regs_count;
+      for (int i = 1; i <= count; i++) begin
+        line = second_list ? regs_b_lines[i] : regs_lines[i];
+        if (line[47:32] >= COEF_BASE)
+          chosen = coefficients;
+        else if (line[47:32] == BANK_REG)
+          chosen = bank;
+        else
+          chosen = configuration;
+        if (chosen) begin
+          id = ahb_issue(line[47:32], 1'b1, line[31:0]);
+          if (first_id < 0)
+            first_id = id;
+          last_id = id;
+        end
+      end
+      for (id = first_id; id >= 0 && id <= last_id; id++) begin
+        ahb_wait(id);
+        check_okay(id, {case_name, ": "});
+      end
+    endtask
+
+    function logic [31:0] status_value(int rule_breaks, int drops);
+      return {30'd0, drops > 0, rule_breaks > 0};
+    endfunction
+
+    function logic [31:0] error_count_value(int rule_breaks, int drops);
+      return {16'(drops > 65535 ? 65535 : drops), 16'(rule_breaks > 65535 ? 65535 : rule_breaks)};
+    endfunction
+
+    task report_figures();
+      longint start;
+      int waiting;
+      int stall_free;
+      int queued;
+      int stall_free_max;
+      int queued_max;
+      longint gap_sum;
+      int gap_count;
+      real block_cycles;
+      if (observed_count != model_count)
+        abort("workload: outputs missing, no figures");
+      stall_free_max = 0;
+      queued_max = 0;
+      gap_sum = 0;
+      gap_count = 0;
+      for (int k = 0; k < observed_count; k++) begin
+        start = observed_edge[k] - play_origin - ENGINE_DEPTH;
+        waiting = 0;
+        for (int j = k - 1; j >= 0 && observed_edge[j] - play_origin - ENGINE_DEPTH > model_complete[k]; j--)
+          waiting++;
+        queued = int'(start + ENGINE_DEPTH - model_complete[k]);
+        stall_free = queued - SLOT * waiting;
+        if (stall_free > stall_free_max)
+          stall_free_max = stall_free;
+        if (queued > queued_max)
+          queued_max = queued;
+        if (k > 0 && model_steady[k] && model_steady[k - 1]) begin
+          gap_sum += observed_edge[k] - observed_edge[k - 1];
+          gap_count++;
+        end
+      end
+      if (gap_count == 0)
+        abort("workload: no steady-state outputs, no block interval");
+      block_cycles = real'(gap_sum) / gap_count;
+      note($sformatf("FIGURE block_cycles %.3f", block_cycles));
+      note($sformatf("FIGURE max_latency_cycles %0d", stall_free_max));
+      note($sformatf("FIGURE max_queued_latency_cycles %0d", queued_max));
+      if (stall_free_max > LATENCY_BOUND)
+        fail($sformatf("stall-free latency %0d exceeds %0d cycles", stall_free_max, LATENCY_BOUND));
+      if (block_cycles > SLOT)
+        fail($sformatf("steady output interval %.3f exceeds %0d cycles", block_cycles, SLOT));
+      if (stall_free_max != int'(info_required("max_stall_free_latency")))
+        fail("stall-free latency differs from the model's figure");
+      if (queued_max != int'(info_required("max_latency_with_waits")))
+        fail("latency with waits differs from the model's figure");
+      if (block_cycles - info_required("mean_output_interval_steady") > 0.001 ||
+          info_required("mean_output_interval_steady") - block_cycles > 0.001)
+        fail("steady output interval differs from the model's figure");
+    endtask
+
+    // a whole case: its writes, a swap to the bank they filled, its stream and its outputs
+    task play_case(string name, bit figures = 1'b0, bit coefficients = 1'b1);
+      longint origin;
+      load_case(name);
+      source_from_case();
+      configuration_from_case();
+      check_case_against_model();
+      arm_watchdog(case_span(20000.0));
+      program_case(1'b0, coefficients, 1'b1, 1'b1);
+      reg_expect(BANK_REG, {30'd0, 1'b1, 1'(active_bank)}, 32'h3, {name, ": swap request: "});
+      start_stream(origin);
+      push_source(origin);
+      push_case_outputs(origin);
+      wait_outputs(64);
+      active_bank ^= 1;
+      note($sformatf("%s: %0d beats, %0d outputs checked, %0d of them by edge only, %0d output errors", name, beat_count,
+                     observed_count, edge_only_count, output_errors));
+      reg_expect(STATUS_REG, status_value(model_rule_breaks, model_drops), '1, {name, ": "});
+      reg_expect(ERROR_COUNT_REG, error_count_value(model_rule_breaks, model_drops), '1, {name, ": "});
+      reg_expect(BANK_REG, 32'(active_bank), '1, {name, ": "});
+      if (figures)
+        report_figures();
+    endtask
+
+    // own pictures with every filter off, so that each block leaves as it came
+
+    function logic [271:0] bypass_beat(logic [31:0] side, bit start);
+      logic [271:0] beat;
+      beat = random_beat();
+      beat[271:240] = side;
+      beat[PICTURE_START] = start;
+      return beat;
+    endfunction
+
+    function logic [31:0] random_side(logic [31:0] fields);
+      logic [31:0] side;
+      side = fields;
+      side[31:27] = 5'($urandom);
+      side[25:20] = 6'($urandom);
+      side[26] = 1'b0;
+      return side;
+    endfunction
+
+    // appends one picture to the source, at the given gaps or at the rules' minimum when gap is 0
+    function void add_picture(logic [31:0] size, logic [31:0] code, logic [31:0] side, longint first_edge,
+                                        int beats, int gap);
+      longint at_edge;
+      int pictures;
+      pictures = 0;
+      for (int i = 0; i < source_count; i++)
+        if (source_data[i][PICTURE_START])
+          pictures++;
+      picture_size_of[pictures] = size;
+      ctu_code_of[pictures] = code;
+      set_geometry(size, code);
+      if (beats <= 0)
+        beats = tile_columns * picture_height / 4;
+      at_edge = first_edge;
+      for (int n = 0; n < beats; n++) begin
+        if (n > 0)
+          at_edge += gap > 0 ? gap : required_gap(n);
+        source_edge[source_count] = at_edge;
+        source_data[source_count] = bypass_beat(side, n == 0);
+        source_count++;
+      end
+    endfunction
+
+    function longint source_last_edge();
+      return source_count > 0 ? source_edge[source_count - 1] : 0;
+    endfunction
+
+    task play_source(bit capture, output longint origin);
+      run_model();
+      start_stream(origin);
+      push_source(origin);
+      push_model_outputs(origin, capture);
+    endtask
+
+    // first transfer after each reset, and the reset values
+
+    task reset_all();
+      int id;
+      drive_core_reset(1'b0);
+      bus_reset = 1'b1;
+      arm_watchdog(20000.0);
+      repeat (4) @(negedge fabric_clk);
+      core_judged = 1'b1;
+      fabric_judged = 1'b1;
+      #(0.3);
+      drive_core_reset(1'b1);
+      active_bank = 0;
+      repeat (3) @(posedge fabric_clk);
+      id = ahb_issue(PICTURE_SIZE_REG, 1'b1, 32'h0011_0022);
+      bus_reset = 1'b0;
+      ahb_wait(id);
+      check_okay(id, "first transfer after ahb_hresetn: ");
+      if (transfer_accept_time[tslot(id)] != bus_release_time)
+        fail("first address phase after ahb_hresetn was not taken at the first edge");
+      reg_expect(PICTURE_SIZE_REG, 32'h0011_0022, '1, "first transfer after ahb_hresetn: ");
+      reg_expect(ID_REG, ID_VALUE);
+      reg_expect(CTU_SIZE_REG, 32'h0);
+      reg_expect(BANK_REG, 32'h0);
+      reg_expect(STATUS_REG, 32'h0);
+      reg_expect(ERROR_COUNT_REG, 32'h0);
+      reg_write(PICTURE_SIZE_REG, 32'h0);
+    endtask
+
+    task run_workload();
+      reset_all();
+      play_case("workload", 1'b1);
+    endtask
+
+    task run_ctu128();
+      reset_all();
+      if (file_exists("tests/cases/ctu128/beats.hex")) begin
+        play_case("ctu128");
+      end else begin
+        play_case("ctu128_full");
+        play_case("ctu128_short");
+      end
+    endtask
+
+    // swap: BANK reads, a lane-3 write held over the swap, and the busy old bank
+
+    function int word_read_by(logic [31:0] side);
+      if (side[1])
+        return 239 + int'(side[10:8]);
+      if (side[2])
+        return 239 + int'(side[13:11]);
+      if (side[16:14] >= 3'd1 && side[16:14] <= 3'd4)
+        return 246 + int'(side[16:14]);
+      if (side[19:17] >= 3'd1 && side[19:17] <= 3'd4)
+        return 250 + int'(side[19:17]);
+      return 239 + int'(side[10:8]);
+    endfunction
+
+    task run_swap();
+      longint origin;
+      longint second_start;
+      longint last_beat;
+      longint swap_edge;
+      realtime second_start_time;
+      int second_index;
+      int word;
+      int id;
+      logic [127:0] garbage;
+
+      reset_all();
+      load_case("swap");
+      if (regs_b_count == 0)
+        abort("swap: regs_b.hex missing");
+      source_from_case();
+      configuration_from_case();
+      check_case_against_model();
+      if (model_pictures != 2)
+        abort("swap: the case must hold two pictures");
+      second_index = picture_first_beat[1];
+      arm_watchdog(case_span(100000.0));
+
+      program_case(1'b0, 1'b1, 1'b1, 1'b1);
+      reg_expect(BANK_REG, 32'h2, 32'h3, "swap: first request: ");
+      start_stream(origin);
+      push_source(origin);
+      push_case_outputs(origin);
+      second_start = origin + source_edge[second_index];
+      second_start_time = core_edge_time(second_start);
+
+      wait_core_edge(origin + source_edge[0] + 4);
+      reg_expect(BANK_REG, 32'h1, '1, "swap: first picture: ");
+      program_case(1'b1, 1'b1, 1'b1, 1'b1);
+      reg_write(BANK_REG, 32'h2, "swap: ");
+      reg_expect(BANK_REG, 32'h3, 32'h3, "swap: second request: ");
+      if ($realtime > second_start_time - 100.0)
+        fail("swap: the bank writes did not end before the second picture");
+
+      // a word that the second picture reads, overwritten in the bank that it must no longer reach
+      word = word_read_by(source_data[second_index][271:240]);
+      garbage = {$urandom, $urandom, $urandom, $urandom};
+      for (int lane = 0; lane < 3; lane++)
+        reg_write(COEF_BASE + 16'(16 * word + 4 * lane), garbage[32 * lane +: 32], "swap: ");
+      id = ahb_issue(COEF_BASE + 16'(16 * word + 12), 1'b1, garbage[127:96], 3'd2, NONSEQ, 1'b1, 0, 100000);
+      ahb_wait(id);
+      check_okay(id, "swap: held lane 3: ");
+      if (transfer_end_time[tslot(id)] < second_start_time)
+        fail("swap: a lane-3 write ended before the second picture took the pending swap");
+      reg_expect(BANK_REG, 32'h0, '1, "swap: second picture: ");
+      wait_outputs(64);
+      active_bank = 0;
+      note($sformatf("swap: %0d beats, %0d outputs checked, %0d output errors", beat_count, observed_count, output_errors));
+      reg_expect(STATUS_REG, 32'h0, '1, "swap: ");
+      reg_expect(ERROR_COUNT_REG, 32'h0, '1, "swap: ");
+
+      // four blocks of an 8x8 picture are still in the engine when the next picture takes a swap
+      reg_write(PICTURE_SIZE_REG, 32'h0);
+      reg_write(CTU_SIZE_REG, 32'h0);
+      source_count = 0;
+      add_picture(32'h0, 32'h0, random_side(bypass_side), 0, 4, 100);
+      last_beat = source_last_edge();
+      add_picture(32'h0, 32'h0, random_side(bypass_side), last_beat + RULE_GAP, 0, 0);
+      play_source(1'b0, origin);
+      wait_core_edge(origin + 2);
+      reg_write(BANK_REG, 32'h2, "swap: ");
+      reg_expect(BANK_REG, 32'h2, 32'h3, "swap: third request: ");
+      swap_edge = origin + last_beat + RULE_GAP;
+      wait_core_edge(swap_edge + 6);
+      id = ahb_issue(BANK_REG, 1'b0, '0);
+      ahb_wait(id);
+      check_okay(id, "swap: ");
+      if (transfer_end_time[tslot(id)] > core_edge_time(origin + last_beat + 44))
+        fail("swap: a BANK read outlasts the busy old bank, so BANK[2] went unchecked");
+      else if (transfer_rdata[tslot(id)] !== 32'h5)
+        fail($sformatf("swap: BANK reads %h while the earlier picture's blocks are in the engine, expected 5",
+                       transfer_rdata[tslot(id)]));
+      wait_outputs(64);
+      active_bank = 1;
+      reg_expect(BANK_REG, 32'h1, '1, "swap: old bank released: ");
+    endtask
+
+    // slot rules: counts, RW1C, and a swap after a picture that lost blocks
+
+    task run_slot_rules();
+      longint origin;
+      realtime second_start_time;
+      int rule_breaks;
+      int drops;
+      int id;
+      int second_index;
+      int second_outputs;
+      string name;
+      string rule_name;
+      string drop_name;
+      int rule_bit;
+      int drop_bit;
+      logic [31:0] size;
+      bit found;
+
+      reset_all();
+      play_case("slot_rules");
+      rule_breaks = model_rule_breaks;
+      drops = model_drops;
+      if (rule_breaks == 0 || drops == 0)
+        fail("slot_rules: the case breaks no rule or drops no block");
+      second_outputs = 0;
+      for (int k = 0; k < model_count; k++)
+        if (model_source[k] >= picture_first_beat[1])
+          second_outputs++;
+      if (second_outputs != beat_count - picture_first_beat[1] ||
+          second_outputs != int'(info_required("picture1_outputs")))
+        fail("slot_rules: the second picture does not keep every block");
+      found = 1'b0;
+      foreach (info_lines[i])
+        if ($sscanf(info_lines[i], "%s %s %d %s %d", name, rule_name, rule_bit, drop_name, drop_bit) == 5 &&
+            name == "status_expected") begin
+          found = 1'b1;
+          if (status_value(rule_breaks, drops) != {30'd0, 1'(drop_bit), 1'(rule_bit)})
+            fail("slot_rules: the status in info.txt differs from the counts");
+        end
+      if (!found)
+        fail("slot_rules: info.txt gives no status_expected");
+
+      reg_write(STATUS_REG, 32'h0, "slot_rules: ");
+      reg_expect(STATUS_REG, 32'h3, '1, "slot_rules: write of 0: ");
+      reg_expect(ERROR_COUNT_REG, error_count_value(rule_breaks, drops), '1, "slot_rules: write of 0: ");
+      reg_write(STATUS_REG, 32'h1, "slot_rules: ");
+      reg_expect(STATUS_REG, 32'h2, '1, "slot_rules: rule error cleared: ");
+      reg_expect(ERROR_COUNT_REG, error_count_value(0, drops), '1, "slot_rules: rule error cleared: ");
+      reg_write(STATUS_REG, 32'h2, "slot_rules: ");
+      reg_expect(STATUS_REG, 32'h0, '1, "slot_rules: drop error cleared: ");
+      reg_expect(ERROR_COUNT_REG, 32'h0, '1, "slot_rules: drop error cleared: ");
+
+      // a 16x64 picture at one beat a cycle for three tile columns, then a clean one that takes a swap
+      size = 32'h0007_0001;
+      reg_write(PICTURE_SIZE_REG, size);
+      reg_write(CTU_SIZE_REG, 32'h0);
+      source_count = 0;
+      add_picture(size, 32'h0, random_side(bypass_side), 0, 24, 1);
+      second_index = source_count;
+      add_picture(size, 32'h0, random_side(bypass_side), source_last_edge() + 600, 0, 0);
+      play_source(1'b0, origin);
+      second_start_time = core_edge_time(origin + source_edge[second_index]);
+      wait_core_edge(origin + 1);
+      reg_write(BANK_REG, 32'h2, "slot_rules: ");
+      for (int lane = 0; lane < 3; lane++)
+        reg_write(COEF_BASE + 16'(16 * 255 + 4 * lane), $urandom, "slot_rules: ");
+      id = ahb_issue(COEF_BASE + 16'(16 * 255 + 12), 1'b1, $urandom, 3'd2, NONSEQ, 1'b1, 0, 20000);
+      ahb_wait(id);
+      check_okay(id, "slot_rules: held lane 3: ");
+      if (transfer_end_time[tslot(id)] < second_start_time)
+        fail("slot_rules: a lane-3 write ended before the swap was taken");
+      wait_outputs(64);
+      active_bank ^= 1;
+      if (model_drops == 0)
+        fail("bench: the one-beat-a-cycle picture lost no block");
+      note($sformatf("slot_rules: own pictures with %0d rule breaks and %0d drops, %0d outputs checked, %0d of them by edge only",
+               model_rule_breaks, model_drops, observed_count, edge_only_count));
+      reg_expect(BANK_REG, 32'(active_bank), '1, "slot_rules: swap after drops: ");
+      reg_expect(STATUS_REG, status_value(model_rule_breaks, model_drops), '1, "slot_rules: own pictures: ");
+      reg_expect(ERROR_COUNT_REG, error_count_value(model_rule_breaks, model_drops), '1, "slot_rules: own pictures: ");
+      reg_write(STATUS_REG, 32'h3, "slot_rules: ");
+      reg_expect(STATUS_REG, 32'h0, '1, "slot_rules: both cleared: ");
+      reg_expect(ERROR_COUNT_REG, 32'h0, '1, "slot_rules: both cleared: ");
+    endtask
+
+    // core reset
+
+    function void judge_traffic(int id);
+      int slot;
+      realtime accept;
+      slot = tslot(id);
+      accept = transfer_accept_time[slot];
+      traffic_count++;
+      if (transfer_lost[slot]) begin
+        fail($sformatf("core_reset: %s got no response", transfer_name(id)));
+      end else if (zero_wait_access(transfer_address[slot], transfer_write[slot])) begin
+        check_okay(id, "core_reset: ");
+        if (transfer_address[slot] == ID_REG && transfer_rdata[slot] !== ID_VALUE)
+          fail($sformatf("core_reset: ID read returned %h", transfer_rdata[slot]));
+        if (accept > core_down_time && accept < core_up_time - 0.01)
+          traffic_served++;
+      end else if (accept > core_down_time && accept < core_up_time - 0.01) begin
+        if (!transfer_error[slot])
+          fail($sformatf("core_reset: %s while the core is in reset was not refused", transfer_name(id)));
+        traffic_refused++;
+      end else if (transfer_end_time[slot] < core_down_time || accept > core_up_time - 0.01) begin
+        if (transfer_error[slot])
+          fail($sformatf("core_reset: %s got ERROR with the core running", transfer_name(id)));
+      end else if (transfer_error[slot]) begin
+        traffic_refused++;
+      end
+    endfunction
+
+    task core_traffic();
+      int id;
+      int step;
+      step = 0;
+      while (!traffic_stop) begin
+        case (step % 4)
+          0: id = ahb_issue(ID_REG, 1'b0, '0);
+          1: id = ahb_issue(CTU_SIZE_REG, 1'b0, '0);
+          2: id = ahb_issue(COEF_BASE + 16'(16 * 255), 1'b1, $urandom);
+          default: id = ahb_issue(COEF_BASE + 16'(16 * 255 + 12), 1'b1, $urandom, 3'd2, NONSEQ, 1'b1, 0, 20000);
+        endcase
+        step++;
+        ahb_wait(id);
+        judge_traffic(id);
+      end
+    endtask
+
+    task release_core_at(longint fabric_index);
+      wait_fabric_edge(fabric_index);
+      #(0.3);
+      drive_core_reset(1'b1);
+    endtask
+
+    task run_core_reset();
+      longint origin;
+      longint reset_edge;
+      longint release_edge;
+      longint first_edge;
+      realtime release_time;
+      logic [31:0] side;
+      int middle;
+      int id_idle;
+      int id_write;
+      int id_read;
+      int id;
+
+      reset_all();
+      load_case("reset_after");
+      source_from_case();
+      configuration_from_case();
+      check_case_against_model();
+      arm_watchdog(300000.0);
+
+      // coefficients and a swap request, taken by a two-beat picture with one spacing break
+      program_case(1'b0, 1'b1, 1'b0, 1'b1);
+      side = random_side(bypass_side);
+      source_count = 0;
+      add_picture(32'h0, 32'h0, side, 0, 2, 4);
+      play_source(1'b0, origin);
+      wait_outputs(16);
+      active_bank = 1;
+      reg_expect(STATUS_REG, 32'h1, '1, "core_reset: before reset: ");
+      reg_expect(ERROR_COUNT_REG, 32'h1, '1, "core_reset: before reset: ");
+      reg_expect(BANK_REG, 32'h1, '1, "core_reset: before reset: ");
+
+      // the case, cut in mid-picture while a swap is pending and the bus is busy
+      program_case(1'b0, 1'b0, 1'b1, 1'b0);
+      load_case("reset_after");
+      source_from_case();
+      configuration_from_case();
+      run_model();
+      start_stream(origin);
+      push_source(origin);
+      push_case_outputs(origin);
+      middle = expect_count / 2;
+      reset_edge = origin + longint'(expect_lines[middle][303:272]) + 3;
+      if (longint'(expect_lines[middle + 1][303:272]) + origin < reset_edge + 3)
+        abort("bench: no quiet edge for the core reset");
+      wait_core_edge(origin + 2);
+      reg_write(BANK_REG, 32'h2, "core_reset: ");
+      reg_expect(BANK_REG, 32'h3, 32'h3, "core_reset: pending swap: ");
+      traffic_stop = 1'b0;
+      traffic_count = 0;
+      traffic_refused = 0;
+      traffic_served = 0;
+      core_down_time = 1.0e12;
+      core_up_time = 1.0e12;
+      fork
+        core_traffic();
+        begin
+          wait_core_edge(reset_edge - 1);
+          #(core_period * 0.7);
+          drive_core_reset(1'b0);
+          core_down_time = $realtime;
+          expect_cut(reset_edge);
+          if (observed_count == 0)
+            fail("bench: the core reset came before any output");
+          repeat (150) @(posedge core_clk);
+          traffic_stop = 1'b1;
+        end
+      join
+
+      // beats at R and R+1 are ignored, a picture start at R+2 is taken with the reset configuration
+      release_edge = fabric_edge + 4;
+      release_time = fabric_edge_time(release_edge) + 0.3;
+      first_edge = first_core_edge_after(release_time);
+      stream_cut(first_edge);
+      stream_push(first_edge, bypass_beat(side, 1'b1));
+      stream_push(first_edge + 1, bypass_beat(side, 1'b1));
+      source_count = 0;
+      same_configuration(32'h0, 32'h0);
+      add_picture(32'h0, 32'h0, side, 0, 0, 0);
+      run_model();
+      push_source(first_edge + 2);
+      push_model_outputs(first_edge + 2, 1'b0);
+      play_origin = first_edge + 2;
+      observed_count = 0;
+      edge_only_count = 0;
+
+      // address phases at F and F+2 after the release
+      wait_fabric_edge(release_edge);
+      id_write = ahb_issue(PICTURE_SIZE_REG, 1'b1, 32'h0005_0006);
+      id_read = ahb_issue(PICTURE_SIZE_REG, 1'b0, '0);
+      #(0.3);
+      drive_core_reset(1'b1);
+      core_up_time = fabric_edge_time(release_edge + 3);
+      ahb_wait(id_read);
+      if (transfer_accept_time[tslot(id_write)] - fabric_edge_time(release_edge + 1) > 0.01 ||
+          transfer_accept_time[tslot(id_read)] - fabric_edge_time(release_edge + 3) > 0.01)
+        abort("bench: address phases missed F and F+2");
+      if (!transfer_error[tslot(id_write)])
+        fail("core_reset: an address phase at F was served");
+      check_okay(id_read, "core_reset: address phase at F+2: ");
+      if (transfer_rdata[tslot(id_read)] !== 32'h0)
+        fail($sformatf("core_reset: PICTURE_SIZE reads %h after the reset", transfer_rdata[tslot(id_read)]));
+      wait_outputs(64);
+      active_bank = 0;
+      note($sformatf("core_reset: %0d accesses around the reset, %0d refused, %0d served in it, %0d outputs of the picture at R+2",
+                     traffic_count, traffic_refused, traffic_served, observed_count));
+      if (traffic_refused == 0 || traffic_served == 0)
+        fail("core_reset: the reset saw no refused access or no served one");
+      reg_expect(STATUS_REG, 32'h0, '1, "core_reset: after reset: ");
+      reg_expect(ERROR_COUNT_REG, 32'h0, '1, "core_reset: after reset: ");
+      reg_expect(BANK_REG, 32'h0, '1, "core_reset: after reset: ");
+      reg_expect(PICTURE_SIZE_REG, 32'h0, '1, "core_reset: after reset: ");
+      reg_expect(CTU_SIZE_REG, 32'h0, '1, "core_reset: after reset: ");
+
+      // the case again, from the bank that kept its contents through the reset
+      program_case(1'b0, 1'b0, 1'b1, 1'b1);
+      source_from_case();
+      configuration_from_case();
+      run_model();
+      start_stream(origin);
+      push_source(origin);
+      push_case_outputs(origin);
+      wait_outputs(64);
+      active_bank = 1;
+      note($sformatf("core_reset: reset_after after the reset, %0d outputs checked, %0d output errors",
+               observed_count, output_errors));
+      reg_expect(BANK_REG, 32'h1, '1, "core_reset: reset_after: ");
+      reg_expect(STATUS_REG, 32'h0, '1, "core_reset: reset_after: ");
+
+      // an address phase at F+1
+      drive_core_reset(1'b0);
+      repeat (20) @(posedge core_clk);
+      release_edge = fabric_edge + 2;
+      wait_fabric_edge(release_edge);
+      id_idle = ahb_issue(PICTURE_SIZE_REG, 1'b1, 32'h0001_0001, 3'd2, IDLE);
+      id_write = ahb_issue(PICTURE_SIZE_REG, 1'b1, 32'h0005_0006);
+      id_read = ahb_issue(PICTURE_SIZE_REG, 1'b0, '0);
+      #(0.3);
+      drive_core_reset(1'b1);
+      ahb_wait(id_read);
+      if (transfer_accept_time[tslot(id_write)] - fabric_edge_time(release_edge + 2) > 0.01)
+        abort("bench: address phase missed F+1");
+      if (transfer_error[tslot(id_idle)] || transfer_waits[tslot(id_idle)] != 0)
+        fail("core_reset: an IDLE transfer was not given a zero-wait OKAY");
+      if (!transfer_error[tslot(id_write)])
+        fail("core_reset: an address phase at F+1 was served");
+      check_okay(id_read, "core_reset: after F+1: ");
+      if (transfer_rdata[tslot(id_read)] !== 32'h0)
+        fail("core_reset: a write at F+1 changed PICTURE_SIZE");
+
+      // accesses that wait for the core when its reset falls end with ERROR or complete
+      for (int delay = 0; delay < 6; delay++) begin
+        reg_write(PICTURE_SIZE_REG, 32'h0003_0004, "core_reset: ");
+        id = ahb_issue(PICTURE_SIZE_REG, 1'(delay % 2), 32'h0007_0008);
+        ahb_wait_accepted(id);
+        #(0.2 + 0.9 * delay);
+        drive_core_reset(1'b0);
+        ahb_wait(id);
+        if (transfer_lost[tslot(id)])
+          fail("core_reset: an access waiting for the core got no response");
+        else if (!transfer_error[tslot(id)] && delay % 2 == 0 && transfer_rdata[tslot(id)] !== 32'h0003_0004)
+          fail("core_reset: a read completed over the reset with a wrong value");
+        repeat (10) @(posedge core_clk);
+        #(0.3);
+        drive_core_reset(1'b1);
+        repeat (4) @(posedge fabric_clk);
+      end
+      reg_expect(PICTURE_SIZE_REG, 32'h0, '1, "core_reset: after the last reset: ");
+      reg_expect(ID_REG, ID_VALUE);
+    endtask
+
+    // fabric reset
+
+    task cut_transfer(int id, int cycles);
+      ahb_wait_accepted(id);
+      repeat (cycles) @(posedge fabric_clk);
+      bus_reset = 1'b1;
+      repeat (2) @(posedge fabric_clk);
+    endtask
+
+    task coefficient_cuts();
+      logic [271:0] reference_old [MAX_CAPTURE];
+      logic [271:0] reference_new [MAX_CAPTURE];
+      logic [127:0] old_word;
+      logic [127:0] new_word;
+      logic [127:0] content [2];
+      logic [31:0] size;
+      logic [31:0] side;
+      longint origin;
+      int word;
+      int target;
+      int id;
+      int blocks;
+      int old_count;
+      int new_count;
+      bit same_old;
+      bit same_new;
+
+      word = 239 + 3;
+      size = 32'h0001_0001;
+      side = random_side(32'h0000_03FA);
+      old_word = {$urandom, $urandom, $urandom, $urandom};
+      new_word = {$urandom, $urandom, $urandom, $urandom};
+      reg_write(PICTURE_SIZE_REG, size);
+      reg_write(CTU_SIZE_REG, 32'h0);
+      source_count = 0;
+      add_picture(size, 32'h0, side, 0, 0, 0);
+
+      // outputs of a 16x16 picture whose only filter is Cb alternative 3, after clean writes of each word
+      write_word(word, new_word, "fabric_reset: ");
+      reg_write(BANK_REG, 32'h2);
+      play_source(1'b1, origin);
+      wait_outputs(64);
+      active_bank ^= 1;
+      content[active_bank] = new_word;
+      blocks = captured_count;
+      for (int k = 0; k < blocks; k++)
+        reference_new[k] = captured[k];
+      write_word(word, old_word, "fabric_reset: ");
+      reg_write(BANK_REG, 32'h2);
+      play_source(1'b1, origin);
+      wait_outputs(64);
+      active_bank ^= 1;
+      content[active_bank] = old_word;
+      same_old = 1'b1;
+      for (int k = 0; k < blocks; k++) begin
+        reference_old[k] = captured[k];
+        if (captured[k] !== reference_new[k])
+          same_old = 1'b0;
+      end
+      if (blocks != model_count || captured_count != blocks || same_old)
+        abort("fabric_reset: the two Cb filters give no distinct outputs to judge from");
+
+      old_count = 0;
+      new_count = 0;
+      for (int cycles = 0; cycles < 8; cycles++) begin
+        target = active_bank ^ 1;
+        if (content[target] !== old_word) begin
+          write_word(word, old_word, "fabric_reset: ");
+          content[target] = old_word;
+        end
+        for (int lane = 0; lane < 3; lane++)
+          reg_write(COEF_BASE + 16'(16 * word + 4 * lane), new_word[32 * lane +: 32], "fabric_reset: ");
+        id = ahb_issue(COEF_BASE + 16'(16 * word + 12), 1'b1, new_word[127:96]);
+        cut_transfer(id, cycles);
+        id = ahb_issue(BANK_REG, 1'b1, 32'h2);
+        bus_reset = 1'b0;
+        ahb_wait(id);
+        check_okay(id, "fabric_reset: first write after release: ");
+        play_source(1'b1, origin);
+        wait_outputs(64);
+        active_bank = target;
+        reg_expect(BANK_REG, 32'(active_bank), '1, "fabric_reset: swap requested in the first cycle: ");
+        same_old = captured_count == blocks;
+        same_new = captured_count == blocks;
+        for (int k = 0; k < blocks; k++) begin
+          if (captured[k] !== reference_old[k])
+            same_old = 1'b0;
+          if (captured[k] !== reference_new[k])
+            same_new = 1'b0;
+        end
+        if (same_new) begin
+          new_count++;
+          content[target] = new_word;
+        end else if (same_old) begin
+          old_count++;
+        end else begin
+          fail($sformatf("fabric_reset: a reset %0d cycles into a lane-3 write left a word that is neither old nor new",
+                         cycles));
+          content[target] = '1;
+        end
+      end
+      note($sformatf("fabric_reset: reset during a coefficient word write, %0d left the old word, %0d wrote the new one",
+               old_count, new_count));
+    endtask
+
+    task run_fabric_reset();
+      longint origin;
+      logic [31:0] previous_value;
+      logic [31:0] pattern;
+      logic [31:0] value;
+      int id;
+      int written;
+      int old_count;
+      int new_count;
+
+      reset_all();
+      load_case("ctu32");
+      source_from_case();
+      configuration_from_case();
+      check_case_against_model();
+      arm_watchdog(case_span(300000.0));
+      program_case(1'b0, 1'b1, 1'b1, 1'b1);
+      start_stream(origin);
+      push_source(origin);
+      push_case_outputs(origin);
+      wait_core_edge(origin + 2);
+
+      // register writes cut at each cycle of their handshake while the picture is filtered
+      previous_value = picture_size_of[0];
+      old_count = 0;
+      new_count = 0;
+      for (int cycles = 0; cycles < 8; cycles++) begin
+        pattern = cycles % 2 == 1 ? 32'h015A_02A5 : 32'h02A5_015A;
+        written = ahb_issue(PICTURE_SIZE_REG, 1'b1, pattern);
+        cut_transfer(written, cycles);
+        id = ahb_issue(PICTURE_SIZE_REG, 1'b0, '0);
+        bus_reset = 1'b0;
+        ahb_wait(id);
+        check_okay(id, "fabric_reset: first read after release: ");
+        if (transfer_accept_time[tslot(id)] != bus_release_time)
+          fail("fabric_reset: the first address phase after release was not taken");
+        value = transfer_rdata[tslot(id)];
+        if (value === pattern)
+          new_count++;
+        else if (value === previous_value)
+          old_count++;
+        else
+          fail($sformatf("fabric_reset: PICTURE_SIZE reads %h after a cut write of %h over %h", value, pattern, previous_value));
+        if (!transfer_lost[tslot(written)] && value !== pattern)
+          fail("fabric_reset: a write answered before the reset did not take effect");
+        previous_value = value;
+      end
+      note($sformatf("fabric_reset: reset during a register write, %0d kept the old value, %0d took the new one",
+               old_count, new_count));
+
+      for (int cycles = 0; cycles < 4; cycles++) begin
+        id = ahb_issue(CTU_SIZE_REG, 1'b0, '0);
+        cut_transfer(id, cycles);
+        bus_reset = 1'b0;
+        reg_expect(CTU_SIZE_REG, ctu_code_of[0], '1, "fabric_reset: after a cut read: ");
+      end
+
+      bus_reset = 1'b1;
+      repeat (2) @(posedge fabric_clk);
+      id = ahb_issue(PICTURE_SIZE_REG, 1'b1, 32'h0009_000A);
+      bus_reset = 1'b0;
+      ahb_wait(id);
+      check_okay(id, "fabric_reset: first write after release: ");
+      if (transfer_accept_time[tslot(id)] != bus_release_time)
+        fail("fabric_reset: the first address phase after release was not taken");
+      reg_expect(PICTURE_SIZE_REG, 32'h0009_000A, '1, "fabric_reset: first write after release: ");
+      if (core_edge > origin + source_last_edge())
+        fail("bench: the fabric resets did not all fall within the picture");
+      wait_outputs(64);
+      active_bank = 1;
+      note($sformatf("ctu32: %0d outputs checked across the fabric resets, %0d output errors", observed_count, output_errors));
+
+      coefficient_cuts();
+    endtask
+
+    // AHB-Lite responses
+
+    task run_ahb_errors();
+      longint origin;
+      logic [31:0] side;
+      int ids [6];
+      int id;
+
+      reset_all();
+      arm_watchdog(100000.0);
+
+      // reserved bits
+      reg_write(PICTURE_SIZE_REG, '1);
+      reg_expect(PICTURE_SIZE_REG, 32'h03FF_03FF);
+      reg_write(CTU_SIZE_REG, '1);
+      reg_expect(CTU_SIZE_REG, 32'h3);
+      reg_write(BANK_REG, 32'hFFFF_FFF9);
+      reg_expect(BANK_REG, 32'h0);
+      reg_write(STATUS_REG, '1);
+      reg_expect(STATUS_REG, 32'h0);
+      reg_expect(ERROR_COUNT_REG, 32'h0);
+
+      // every failing access, each of which must leave the registers alone
+      reg_write(PICTURE_SIZE_REG, 32'h00AB_00CD);
+      reg_write(CTU_SIZE_REG, 32'h1);
+      for (int size = 0; size < 8; size++)
+        if (size != 2) begin
+          expect_error(PICTURE_SIZE_REG, 1'b1, 32'h0012_0034, 3'(size), "size: ");
+          expect_error(BANK_REG, 1'b1, 32'h2, 3'(size), "size: ");
+          expect_error(COEF_BASE + 16'h000C, 1'b1, $urandom, 3'(size), "size: ");
+        end
+      expect_error(PICTURE_SIZE_REG, 1'b0, '0, 3'd1, "size: ");
+      expect_error(ID_REG, 1'b0, '0, 3'd0, "size: ");
+      expect_error(COEF_BASE, 1'b1, $urandom, 3'd1, "size: ");
+      expect_error(16'h0005, 1'b1, 32'h0012_0034, 3'd2, "alignment: ");
+      expect_error(16'h0006, 1'b1, 32'h0012_0034, 3'd2, "alignment: ");
+      expect_error(16'h0007, 1'b1, 32'h0012_0034, 3'd2, "alignment: ");
+      expect_error(16'h000E, 1'b1, 32'h2, 3'd2, "alignment: ");
+      expect_error(16'h0001, 1'b0, '0, 3'd2, "alignment: ");
+      expect_error(16'h1002, 1'b1, $urandom, 3'd2, "alignment: ");
+      expect_error(16'h100F, 1'b1, $urandom, 3'd2, "alignment: ");
+      expect_error(16'h0018, 1'b1, 32'h0012_0034, 3'd2, "unmapped: ");
+      expect_error(16'h0024, 1'b1, 32'h0012_0034, 3'd2, "unmapped: ");
+      expect_error(16'h002C, 1'b1, 32'h2, 3'd2, "unmapped: ");
+      expect_error(16'h0084, 1'b1, 32'h0012_0034, 3'd2, "unmapped: ");
+      expect_error(16'h0104, 1'b1, 32'h0012_0034, 3'd2, "unmapped: ");
+      expect_error(16'h0804, 1'b1, 32'h0012_0034, 3'd2, "unmapped: ");
+      expect_error(16'h0FFC, 1'b1, 32'h0012_0034, 3'd2, "unmapped: ");
+      expect_error(16'h2004, 1'b1, 32'h0012_0034, 3'd2, "unmapped: ");
+      expect_error(16'h400C, 1'b1, 32'h2, 3'd2, "unmapped: ");
+      expect_error(16'h8004, 1'b1, 32'h0012_0034, 3'd2, "unmapped: ");
+      expect_error(16'hFFFC, 1'b1, 32'h0012_0034, 3'd2, "unmapped: ");
+      expect_error(16'h001C, 1'b0, '0, 3'd2, "unmapped: ");
+      expect_error(16'h0FFC, 1'b0, '0, 3'd2, "unmapped: ");
+      expect_error(16'h2000, 1'b0, '0, 3'd2, "unmapped: ");
+      expect_error(16'hF000, 1'b0, '0, 3'd2, "unmapped: ");
+      expect_error(ID_REG, 1'b1, 32'h0, 3'd2, "read-only: ");
+      expect_error(ERROR_COUNT_REG, 1'b1, 32'hFFFF_FFFF, 3'd2, "read-only: ");
+      expect_error(COEF_BASE, 1'b0, '0, 3'd2, "coefficient read: ");
+      expect_error(COEF_BASE + 16'h0004, 1'b0, '0, 3'd2, "coefficient read: ");
+      expect_error(COEF_BASE + 16'h0008, 1'b0, '0, 3'd2, "coefficient read: ");
+      expect_error(COEF_BASE + 16'h000C, 1'b0, '0, 3'd2, "coefficient read: ");
+      expect_error(COEF_LAST, 1'b0, '0, 3'd2, "coefficient read: ");
+      reg_expect(PICTURE_SIZE_REG, 32'h00AB_00CD, '1, "after failed writes: ");
+      reg_expect(CTU_SIZE_REG, 32'h1, '1, "after failed writes: ");
+      reg_expect(BANK_REG, 32'h0, '1, "after failed writes: ");
+      reg_expect(STATUS_REG, 32'h0, '1, "after failed writes: ");
+      reg_expect(ERROR_COUNT_REG, 32'h0, '1, "after failed writes: ");
+
+      // an ERROR among pipelined transfers
+      ids[0] = ahb_issue(ID_REG, 1'b0, '0);
+      ids[1] = ahb_issue(16'h0018, 1'b1, 32'h1);
+      ids[2] = ahb_issue(PICTURE_SIZE_REG, 1'b0, '0);
+      ids[3] = ahb_issue(COEF_BASE, 1'b0, '0);
+      ids[4] = ahb_issue(ID_REG, 1'b0, '0);
+      ids[5] = ahb_issue(CTU_SIZE_REG, 1'b0, '0);
+      ahb_wait(ids[5]);
+      check_okay(ids[0], "pipelined: ");
+      check_okay(ids[2], "pipelined: ");
+      check_okay(ids[4], "pipelined: ");
+      check_okay(ids[5], "pipelined: ");
+      if (!transfer_error[tslot(ids[1])] || !transfer_error[tslot(ids[3])])
+        fail("pipelined: a failing access between others was not answered with ERROR");
+      if (transfer_rdata[tslot(ids[0])] !== ID_VALUE || transfer_rdata[tslot(ids[4])] !== ID_VALUE ||
+          transfer_rdata[tslot(ids[2])] !== 32'h00AB_00CD || transfer_rdata[tslot(ids[5])] !== 32'h1)
+        fail("pipelined: reads around an ERROR returned wrong data");
+
+      // transfers that the slave must not take
+      ids[0] = ahb_issue(PICTURE_SIZE_REG, 1'b1, 32'h0001_0001, 3'd2, IDLE);
+      ids[1] = ahb_issue(PICTURE_SIZE_REG, 1'b1, 32'h0001_0001, 3'd2, BUSY);
+      ids[2] = ahb_issue(PICTURE_SIZE_REG, 1'b1, 32'h0001_0001, 3'd2, NONSEQ, 1'b0);
+      ids[3] = ahb_issue(PICTURE_SIZE_REG, 1'b1, 32'h0001_0001, 3'd2, NONSEQ, 1'b1, 3);
+      ids[4] = ahb_issue(16'h0018, 1'b1, 32'h1, 3'd2, IDLE);
+      ahb_wait(ids[4]);
+      for (int i = 0; i < 5; i++)
+        if (i != 3 && (transfer_error[tslot(ids[i])] || transfer_waits[tslot(ids[i])] != 0))
+          fail($sformatf("a transfer that is not taken (%0d) was not given a zero-wait OKAY", i));
+      reg_expect(PICTURE_SIZE_REG, 32'h00AB_00CD, '1, "after transfers not taken: ");
+      id = ahb_issue(PICTURE_SIZE_REG, 1'b1, 32'h0012_0013, 3'd2, SEQ);
+      ahb_wait(id);
+      check_okay(id, "SEQ: ");
+      reg_expect(PICTURE_SIZE_REG, 32'h0012_0013, '1, "SEQ: ");
+
+      // STATUS is write-one-to-clear, and failed writes leave it
+      reg_write(PICTURE_SIZE_REG, 32'h0);
+      reg_write(CTU_SIZE_REG, 32'h0);
+      side = random_side(bypass_side);
+      source_count = 0;
+      add_picture(32'h0, 32'h0, side, 0, 2, 4);
+      play_source(1'b0, origin);
+      wait_outputs(16);
+      reg_expect(STATUS_REG, 32'h1, '1, "one rule break: ");
+      reg_expect(ERROR_COUNT_REG, 32'h1, '1, "one rule break: ");
+      expect_error(STATUS_REG, 1'b1, 32'h1, 3'd0, "size: ");
+      expect_error(16'h0011, 1'b1, 32'h1, 3'd2, "alignment: ");
+      reg_write(STATUS_REG, 32'h0);
+      reg_write(STATUS_REG, 32'h2);
+      reg_expect(STATUS_REG, 32'h1, '1, "writes that clear nothing: ");
+      reg_expect(ERROR_COUNT_REG, 32'h1, '1, "writes that clear nothing: ");
+      reg_write(STATUS_REG, 32'h1);
+      reg_expect(STATUS_REG, 32'h0, '1, "cleared: ");
+      reg_expect(ERROR_COUNT_REG, 32'h0, '1, "cleared: ");
+
+      // a swap request survives a write of 0, and holds lane 3 until a picture takes it
+      reg_write(BANK_REG, 32'h2);
+      reg_write(BANK_REG, 32'h0);
+      reg_expect(BANK_REG, 32'h2, 32'h3, "swap request after a write of 0: ");
+      for (int lane = 0; lane < 3; lane++)
+        reg_write(COEF_BASE + 16'(16 * 255 + 4 * lane), $urandom, "pending swap: ");
+      id = ahb_issue(COEF_BASE + 16'(16 * 255 + 12), 1'b1, $urandom, 3'd2, NONSEQ, 1'b1, 0, 20000);
+      repeat (100) @(posedge fabric_clk);
+      if (transfer_done[tslot(id)] || transfer_waits[tslot(id)] < 90)
+        fail("a lane-3 write during a pending swap was not held");
+      source_count = 0;
+      add_picture(32'h0, 32'h0, side, 0, 0, 0);
+      play_source(1'b0, origin);
+      ahb_wait(id);
+      check_okay(id, "held lane 3: ");
+      if (transfer_end_time[tslot(id)] < core_edge_time(origin))
+        fail("a held lane-3 write ended before the picture start");
+      wait_outputs(64);
+      reg_expect(BANK_REG, 32'h1, '1, "after the swap: ");
+      reg_expect(ID_REG, ID_VALUE);
+    endtask
+
+    // both domains reset in mid-picture; the banks keep their words
+
+    task run_both_resets();
+      longint origin;
+      longint reset_edge;
+      int middle;
+      int id;
+
+      reset_all();
+      play_case("reset_after");
+      arm_watchdog(100000.0);
+      source_from_case();
+      run_model();
+      start_stream(origin);
+      push_source(origin);
+      push_case_outputs(origin);
+      middle = expect_count / 2;
+      reset_edge = origin + longint'(expect_lines[middle][303:272]) + 3;
+      if (longint'(expect_lines[middle + 1][303:272]) + origin < reset_edge + 3)
+        abort("bench: no quiet edge for the reset");
+      wait_core_edge(origin + 2);
+      reg_write(CTU_SIZE_REG, 32'h2);
+      id = ahb_issue(PICTURE_SIZE_REG, 1'b1, 32'h0013_0013);
+      wait_core_edge(reset_edge - 1);
+      #(core_period * 0.7);
+      drive_core_reset(1'b0);
+      bus_reset = 1'b1;
+      expect_cut(reset_edge);
+      stream_cut(reset_edge + 8);
+      reset_all();
+      play_case("reset_after", 1'b0, 1'b0);
+    endtask
+
+    // both counters past saturation, and a clear that meets a rule break
+
+    task run_counters();
+      longint origin;
+      longint last_beat;
+      logic [31:0] size;
+      logic [31:0] value;
+      int id;
+      int low;
+      int high;
+
+      reset_all();
+      size = 32'h0007_01FF;
+      reg_write(PICTURE_SIZE_REG, size);
+      reg_write(CTU_SIZE_REG, 32'h0);
+      source_count = 0;
+      for (int picture = 0; picture < 5; picture++)
+        add_picture(size, 32'h0, random_side(bypass_side), picture == 0 ? 0 : source_last_edge() + 1, 0, 1);
+      last_beat = source_last_edge();
+      arm_watchdog(100000.0 + real'(last_beat) * core_period);
+
+      play_source(1'b0, origin);
+      if (model_rule_breaks <= 65535 || model_drops <= 65535)
+        abort("bench: the stream does not saturate both counters");
+      wait_core_edge(origin + 68000);
+      reg_expect(ERROR_COUNT_REG, 32'h0000_FFFF, 32'h0000_FFFF, "counters: saturated rule breaks: ");
+      reg_expect(STATUS_REG, 32'h3, '1, "counters: ");
+      id = ahb_issue(STATUS_REG, 1'b1, 32'h1);
+      ahb_wait(id);
+      check_okay(id, "counters: clear during breaks: ");
+      low = int'(last_beat + origin - first_core_edge_after(transfer_end_time[tslot(id)])) + 1;
+      high = int'(last_beat + origin - first_core_edge_after(transfer_accept_time[tslot(id)])) + 1;
+      wait_outputs(64);
+      note($sformatf("counters: %0d beats, %0d rule breaks, %0d drops, %0d output edges checked",
+                     source_count, model_rule_breaks, model_drops, observed_count));
+      reg_expect(STATUS_REG, 32'h3, '1, "counters: rule error set again at the clear: ");
+      reg_read(ERROR_COUNT_REG, value, "counters: ");
+      if (value[31:16] !== 16'hFFFF)
+        fail($sformatf("counters: DROPS reads %0d after %0d drops", value[31:16], model_drops));
+      if (int'(value[15:0]) < low || int'(value[15:0]) > high)
+        fail($sformatf("counters: RULE_BREAKS reads %0d after a clear, expected %0d to %0d", value[15:0], low, high));
+      reg_write(STATUS_REG, 32'h3);
+      reg_expect(STATUS_REG, 32'h0, '1, "counters: cleared: ");
+      reg_expect(ERROR_COUNT_REG, 32'h0, '1, "counters: cleared: ");
+    endtask
+
+  endclass
+
+  bench_runner bench = new;
+
+  always @(core_reset_change)
+    core_rst_n = core_reset_level;
+
+  // clocks
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.0;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = 1'b1;
+      core_edge = core_edge + 1;
+      #(core_period / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  // the fabric edges fall 0.37 ns and 0.87 ns past the core edges, never on them
+  initial begin
+    #(FABRIC_PHASE);
+    forever begin
+      fabric_clk = 1'b1;
+      fabric_edge = fabric_edge + 1;
+      #(FABRIC_PERIOD / 2.0);
+      fabric_clk = 1'b0;
+      #(FABRIC_PERIOD / 2.0);
+    end
+  end
+
+  // watchdog
+  initial begin
+    forever begin
+      #500;
+      if ($realtime > watchdog_deadline)
+        bench.abort("watchdog expired");
+    end
+  end
+
+  // beats are driven half a cycle ahead of the edge that takes them
+  always @(negedge core_clk) begin
+    if (stream_head < stream_tail && stream_edge[bench.ring(stream_head)] <= core_edge)
+      bench.abort($sformatf("bench: beat for edge %0d was not driven in time", stream_edge[bench.ring(stream_head)]));
+    if (stream_head < stream_tail && stream_edge[bench.ring(stream_head)] == core_edge + 1) begin
+      in_valid = 1'b1;
+      in_data = stream_data[bench.ring(stream_head)];
+      stream_head++;
+    end else begin
+      in_valid = 1'b0;
+      in_data = bench.random_beat();
+    end
+  end
+
+  // the value seen now is the one that the next rising edge takes
+  always @(negedge core_clk) begin
+    if (core_judged)
+      bench.check_output(core_edge + 1);
+  end
+
+  // AHB-Lite address phase
+  function automatic void drive_idle();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'($urandom);
+    ahb_haddr = 16'($urandom);
+    ahb_hwrite = 1'($urandom);
+    ahb_hsize = 3'($urandom);
+  endfunction
+
+  function automatic void drive_address(int id);
+    int slot;
+    slot = bench.tslot(id);
+    ahb_hsel = transfer_select[slot];
+    ahb_haddr = transfer_address[slot];
+    ahb_htrans = transfer_trans[slot];
+    ahb_hwrite = transfer_write[slot];
+    ahb_hsize = transfer_size[slot];
+  endfunction
+
+  // inputs change at the falling edge and outputs are read just before the rising one
+  initial begin : ahb_master
+    int address_id;
+    int data_id;
+    int hold_left;
+    bit error_first;
+    logic ready;
+    logic response;
+    logic [31:0] read_data;
+    address_id = -1;
+    data_id = -1;
+    hold_left = 0;
+    error_first = 1'b0;
+    drive_idle();
+    forever begin
+      @(negedge fabric_clk);
+      if (bus_reset) begin
+        if (address_id >= 0)
+          bench.finish_transfer(address_id, 1'b0, '0, 1'b1);
+        if (data_id >= 0)
+          bench.finish_transfer(data_id, 1'b0, '0, 1'b1);
+        address_id = -1;
+        data_id = -1;
+        hold_left = 0;
+        force_hready_low = 1'b0;
+        ahb_hresetn = 1'b0;
+        drive_idle();
+      end else begin
+        if (!ahb_hresetn)
+          bus_release_time = $realtime + FABRIC_PERIOD / 2.0;
+        ahb_hresetn = 1'b1;
+        if (address_id < 0 && transfers_presented < transfers_issued &&
+            !(transfer_hold[bench.tslot(transfers_presented)] > 0 && data_id >= 0)) begin
+          address_id = transfers_presented;
+          transfers_presented++;
+          hold_left = transfer_hold[bench.tslot(address_id)];
+        end
+        if (address_id >= 0)
+          drive_address(address_id);
+        else
+          drive_idle();
+        force_hready_low = hold_left > 0;
+        if (data_id >= 0 && transfer_write[bench.tslot(data_id)])
+          ahb_hwdata = transfer_wdata[bench.tslot(data_id)];
+        else
+          ahb_hwdata = $urandom;
+
+        #(FABRIC_PERIOD / 2.0 - SAMPLE_LEAD);
+        ready = ahb_hreadyout;
+        response = ahb_hresp;
+        read_data = ahb_hrdata;
+
+        if (data_id >= 0) begin
+          if (!error_first) begin
+            if (ready === 1'b1 && response === 1'b0) begin
+              bench.finish_transfer(data_id, 1'b0, read_data, 1'b0);
+              data_id = -1;
+            end else if (ready === 1'b0 && response === 1'b0) begin
+              transfer_waits[bench.tslot(data_id)]++;
+              if (transfer_waits[bench.tslot(data_id)] > transfer_wait_limit[bench.tslot(data_id)])
+                bench.abort($sformatf("%s hung in wait states", bench.transfer_name(data_id)));
+            end else if (ready === 1'b0 && response === 1'b1) begin
+              error_first = 1'b1;
+            end else begin
+              bench.fail($sformatf("%s: ERROR response without its first cycle", bench.transfer_name(data_id)));
+              bench.finish_transfer(data_id, 1'b1, read_data, 1'b0);
+              data_id = -1;
+            end
+          end else if (ready === 1'b1 && response === 1'b1) begin
+            bench.finish_transfer(data_id, 1'b1, read_data, 1'b0);
+            data_id = -1;
+          end else begin
+            bench.fail($sformatf("%s: ERROR response not followed by its second cycle", bench.transfer_name(data_id)));
+            bench.finish_transfer(data_id, 1'b1, read_data, 1'b0);
+            data_id = -1;
+          end
+        end else if (fabric_judged && (ready !== 1'b1 || response !== 1'b0)) begin
+          bench.fail("hreadyout low or hresp high outside a data phase");
+        end
+
+        if (address_id >= 0) begin
+          if (hold_left > 0) begin
+            hold_left--;
+            if (hold_left == 0) begin
+              bench.finish_transfer(address_id, 1'b0, '0, 1'b0);
+              address_id = -1;
+            end
+          end else if (ready === 1'b1) begin
+            data_id = address_id;
+            address_id = -1;
+            error_first = 1'b0;
+            transfer_accepted[bench.tslot(data_id)] = 1'b1;
+            transfer_accept_time[bench.tslot(data_id)] = $realtime + SAMPLE_LEAD;
+          end
+        end
+      end
+    end
+  end
+
+  // protocol properties
+
+  assert property (@(posedge fabric_clk) disable iff (!fabric_judged)
+                   (!ahb_hresetn && $past(!ahb_hresetn)) |-> (ahb_hreadyout && !ahb_hresp))
+    else bench.fail("hreadyout low or hresp high while ahb_hresetn is low");
+
+  assert property (@(posedge fabric_clk) disable iff (!fabric_judged || !ahb_hresetn)
+                   (ahb_hresp && !ahb_hreadyout) |=> (ahb_hresp && ahb_hreadyout))
+    else bench.fail("ERROR response without its second cycle");
+
+  assert property (@(posedge core_clk) disable iff (!core_judged)
+                   (!core_rst_n && $past(!core_rst_n)) |-> !out_valid)
+    else bench.fail("out_valid high during core reset");
+
+  initial begin : main
+    string test;
+    if (!$value$plusargs("test=%s", test))
+      bench.abort("no +test given");
+    bench.note($sformatf("test %s, core clock %.3f ns", test, core_period));
+    case (test)
+      "workload": bench.run_workload();
+      "ctu32", "ctu64", "wide": begin
+        bench.reset_all();
+        bench.play_case(test);
+      end
+      "ctu128": bench.run_ctu128();
+      "swap": bench.run_swap();
+      "slot_rules": bench.run_slot_rules();
+      "core_reset": bench.run_core_reset();
+      "fabric_reset": bench.run_fabric_reset();
+      "ahb_errors": bench.run_ahb_errors();
+      "both_resets": bench.run_both_resets();
+      "counters": bench.run_counters();
+      default: bench.abort($sformatf("unknown test %s", test));
+    endcase
+    bench.finish_run();
+  end
+
+endmodule
