@@ -17,8 +17,10 @@ Figures come from the runs named, on the commit given in runs/runs.rst.
 | target | specification | result | run |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 1.0 ns | setup WNS -271 ps at placement | place_2 |
-| throughput | one block per 8 cycles | 8.000 cycles per block in steady state | bench `workload` |
-| latency without stalls | at most 28 cycles | 28 (20 for a block that does not wait) | bench `workload` |
+| throughput | one block per 8 cycles | 8.000 cycles per block in steady state | bench_1, run `workload` |
+| latency without stalls | at most 28 cycles | 28, and 44 including waits | bench_1, run `workload` |
+| bench | bit-exact and cycle-exact | 12 of 12 runs pass | bench_1 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | bench_1 |
 | cells | about 50,000 planned, ceiling 100,000 | 100,457 synthesized, 121,972 placed | place_2 |
 | utilization at start | 53% | 53.0% | place_2 |
 | outline | about 2:1, long side west to east | 349.7 x 177.1 um die | place_2 |
@@ -31,8 +33,11 @@ Figures come from the runs named, on the commit given in runs/runs.rst.
 Closed:
 - Interface specification, filter arithmetic and design review table
   (`doc/`), reference model (`model/`) and bench cases (`tests/cases/`).
-- Full RTL at size with two luma lanes, bit-exact and cycle-exact to the model
-  on every clean case.
+- Full RTL at size with two luma lanes. The top-level bench passes all twelve
+  runs under `signoff run --only lock,design,bench`, and the mutant check
+  passes with seven survivors, listed in runs/bench_1.rst.
+- The four-state reset check (`scripts/fourstate.sh`) finds no unknown
+  control output after reset.
 - Constraints for the `func` and `shift` modes, ORFS synthesis at the slow
   corner, and the team's floorplan, power-grid and placement stages.
 
