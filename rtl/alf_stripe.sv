@@ -86,7 +86,20 @@ module alf_stripe
     endcase
   end
 
-  // stream position of the next beat
+  // Stream position of the next beat. The registers hold the position of the previous beat
+  // while the advance past it is pending, so that in_valid, which arrives late, only sets the
+  // pending flag and selects the start values.
+  logic [9:0] saved_column;
+  logic [4:0] saved_beat;
+  logic [7:0] saved_ctu_row;
+  logic [1:0] saved_slot;
+  logic       saved_open;
+  logic       advance;
+  logic [4:0] saved_column_beats_m1;
+  logic       saved_bottom_row;
+  logic       column_advance;
+  logic       saved_last_column;
+
   logic [9:0] column;
   logic [4:0] beat;
   logic [7:0] ctu_row;
@@ -108,6 +121,35 @@ module alf_stripe
   end
 
   assign ctu_beats_m1 = column_mask;
+
+  assign saved_bottom_row = saved_ctu_row == last_ctu_row;
+  assign saved_column_beats_m1 = (saved_bottom_row && !bottom_full) ? bottom_beats_m1 : ctu_beats_m1;
+  assign column_advance = advance && saved_beat == saved_column_beats_m1;
+  assign saved_last_column = saved_column == last_column;
+
+  always_comb begin
+    column = saved_column;
+    beat = saved_beat;
+    ctu_row = saved_ctu_row;
+    slot = saved_slot;
+    picture_open = saved_open;
+    if (column_advance) begin
+      beat = 5'd0;
+      slot = (saved_slot == 2'd2) ? 2'd0 : saved_slot + 2'd1;
+      if (saved_last_column) begin
+        column = 10'd0;
+        ctu_row = saved_ctu_row + 8'd1;
+        if (saved_bottom_row) begin
+          picture_open = 1'b0;
+        end
+      end else begin
+        column = saved_column + 10'd1;
+      end
+    end else if (advance) begin
+      beat = saved_beat + 5'd1;
+    end
+  end
+
   assign bottom_row = ctu_row == last_ctu_row;
   assign column_beats_m1 = (bottom_row && !bottom_full) ? bottom_beats_m1 : ctu_beats_m1;
   assign last_beat_of_ctu = beat == ctu_beats_m1;
@@ -171,45 +213,38 @@ module alf_stripe
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      picture_open <= 1'b0;
+      saved_open <= 1'b0;
       ctu_code <= 2'd0;
       last_column <= 10'd0;
       last_ctu_row <= 8'd0;
       bottom_beats_m1 <= 5'd0;
       bottom_full <= 1'b0;
       picture_bank <= 1'b0;
-      column <= 10'd0;
-      beat <= 5'd0;
-      ctu_row <= 8'd0;
-      slot <= 2'd0;
+      saved_column <= 10'd0;
+      saved_beat <= 5'd0;
+      saved_ctu_row <= 8'd0;
+      saved_slot <= 2'd0;
+      advance <= 1'b0;
     end else if (accept_start) begin
-      picture_open <= 1'b1;
+      saved_open <= 1'b1;
       ctu_code <= new_ctu_code;
       last_column <= {cfg_width8_m1[8:0], 1'b1};
       last_ctu_row <= new_last_ctu_row;
       bottom_beats_m1 <= {new_row_rest, 1'b1};
       bottom_full <= new_bottom_full;
       picture_bank <= bank_for_picture;
-      column <= 10'd0;
-      beat <= 5'd1;
-      ctu_row <= 8'd0;
-      slot <= start_slot;
-    end else if (accept) begin
-      if (position.column_end) begin
-        beat <= 5'd0;
-        slot <= position.slot_far;
-        if (position.last_column) begin
-          column <= 10'd0;
-          ctu_row <= ctu_row + 8'd1;
-          if (bottom_row) begin
-            picture_open <= 1'b0;
-          end
-        end else begin
-          column <= column + 10'd1;
-        end
-      end else begin
-        beat <= beat + 5'd1;
-      end
+      saved_column <= 10'd0;
+      saved_beat <= 5'd1;
+      saved_ctu_row <= 8'd0;
+      saved_slot <= start_slot;
+      advance <= 1'b0;
+    end else begin
+      saved_open <= picture_open;
+      saved_column <= column;
+      saved_beat <= beat;
+      saved_ctu_row <= ctu_row;
+      saved_slot <= slot;
+      advance <= accept;
     end
   end
 
