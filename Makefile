@@ -1,7 +1,7 @@
 SIGNOFF_CONFIG := signoff/vvc_alf.toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: all cases check-cases model-test bench mutants early fourstate ci signoff
+.PHONY: all cases check-cases model-test bench coverage mutants early fourstate ci signoff
 
 all: place-timing
 
@@ -21,6 +21,9 @@ model-test:
 # sign-off command, one output folder per partial run
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants

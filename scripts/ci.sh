@@ -9,6 +9,7 @@ steps=(
     "check-cases"
     "bench"
     "fourstate"
+    "coverage"
     "mutants"
     "ci-flow"
     "early"
