@@ -36,3 +36,12 @@ only indicative.
      - not routed
      - not routed
      - 33,879 (design area)
+   * - place_3
+     - eaadeea
+     - detailed placement
+     - -218
+     - -59.4
+     - -15.8
+     - not routed
+     - not routed
+     - 33,388 (design area)
