@@ -12,7 +12,7 @@ module alf_classify (
   // Sums of 32 Laplacians of at most 2046 fit in 16 bits. Differences of two sums are taken
   // modulo 2^17, where bit 16 is their sign.
   localparam int WIDTH = 17;
-  localparam int FIRST_ROWS = 10;
+  localparam int FIRST_ROWS = 7;
 
   // corrections 0 and 1 form an extra row, the next ones fill the slots of the first tree and
   // the last ones wait for the second tree
@@ -24,34 +24,21 @@ module alf_classify (
   localparam int DIAGONAL0 = 2;
   localparam int DIAGONAL1 = 3;
 
-  // |2 * middle - first - second| as an increment bit and the magnitude in ones' complement, so
-  // that the true magnitude is the returned value plus the increment. A 3:2 step and one carry
-  // chain give 2 * middle - first - second - 1, where the free carry bit adds one of the two
-  // ones of the inverted operands.
+  // |2 * middle - first - second| as a sign and the magnitude in ones' complement, so that the
+  // true magnitude is the returned value plus the sign
   function automatic logic [11:0] laplacian(logic [9:0] middle, logic [9:0] first, logic [9:0] second);
-    logic [11:0] doubled;
-    logic [11:0] first_inverted;
-    logic [11:0] second_inverted;
-    logic [11:0] sum;
-    logic [11:0] carry;
     logic [11:0] difference;
-    doubled = {1'b0, middle, 1'b0};
-    first_inverted = ~{2'b00, first};
-    second_inverted = ~{2'b00, second};
-    sum = doubled ^ first_inverted ^ second_inverted;
-    carry = {(doubled[10:0] & first_inverted[10:0]) | (doubled[10:0] & second_inverted[10:0])
-             | (first_inverted[10:0] & second_inverted[10:0]), 1'b1};
-    difference = sum + carry;
-    return {~difference[11], difference[10:0] ^ {11{difference[11]}}};
+    difference = {1'b0, middle, 1'b0} - {2'b00, first} - {2'b00, second};
+    return {difference[11], difference[10:0] ^ {11{difference[11]}}};
   endfunction
 
   // Laplacians and first compression levels
   logic                                  group_enable [4];
   logic [3:0][31:0][WIDTH-1:0]           magnitude;
-  logic [3:0][31:0]                      increment;
+  logic [3:0][31:0]                      negative;
   logic [3:0][FIRST_ROWS-1:0][WIDTH-1:0] first_sums;
   logic [3:0][FIRST_ROWS-1:0][WIDTH-1:0] stage1_rows;
-  logic [3:0][LATE_CORRECTIONS-1:0]      stage1_increment;
+  logic [3:0][LATE_CORRECTIONS-1:0]      stage1_negative;
   logic                                  stage1_scaled;
 
   // the block next to a virtual boundary leaves out the two rows on the far side of it
@@ -74,7 +61,7 @@ module alf_classify (
 
     for (genvar direction = 0; direction < 4; direction++) begin : masked
       assign magnitude[direction][position] = group_enable[position/8] ? WIDTH'(value[direction][10:0]) : '0;
-      assign increment[direction][position] = group_enable[position/8] & value[direction][11];
+      assign negative[direction][position] = group_enable[position/8] & value[direction][11];
     end
   end
 
@@ -84,8 +71,8 @@ module alf_classify (
     logic [32:0][WIDTH-1:0] rows;
 
     assign rows[31:0] = magnitude[direction];
-    assign rows[32][1] = increment[direction][0] & increment[direction][1];
-    assign rows[32][0] = increment[direction][0] ^ increment[direction][1];
+    assign rows[32][1] = negative[direction][0] & negative[direction][1];
+    assign rows[32][0] = negative[direction][0] ^ negative[direction][1];
     assign rows[32][WIDTH-1:2] = '0;
 
     alf_csa_tree #(
@@ -94,7 +81,7 @@ module alf_classify (
       .OUT_ROWS (FIRST_ROWS)
     ) u_tree (
       .rows     (rows),
-      .carry_in (increment[direction][2+:FIRST_SLOTS]),
+      .carry_in (negative[direction][2+:FIRST_SLOTS]),
       .sums     (first_sums[direction])
     );
   end
@@ -102,12 +89,12 @@ module alf_classify (
   always_ff @(posedge clk) begin
     for (int direction = 0; direction < 4; direction++) begin
       stage1_rows[direction] <= first_sums[direction];
-      stage1_increment[direction] <= increment[direction][31-:LATE_CORRECTIONS];
+      stage1_negative[direction] <= negative[direction][31-:LATE_CORRECTIONS];
     end
     stage1_scaled <= vb_mode == 2'd1 || vb_mode == 2'd2;
   end
 
-  // direction sums and comparisons
+  // direction sums, comparisons and ordering
   logic [3:0][1:0][WIDTH-1:0] pair;
   logic [3:0][15:0]           total;
   logic [1:0][WIDTH-1:0]      hv_difference_rows;
@@ -115,19 +102,27 @@ module alf_classify (
   logic [1:0][WIDTH-1:0]      hv_sum_rows;
   logic [WIDTH-1:0]           hv_difference;
   logic [WIDTH-1:0]           d_difference;
+  logic                       vertical_wins;
+  logic                       diagonal0_wins;
   logic [3:0][8:0]            digit_one;
   logic [3:0][8:0]            digit_two;
   logic [3:0][8:0]            digit_negative;
-  logic [3:0][15:0]           stage2_total;
-  logic [3:0][8:0]            stage2_one;
-  logic [3:0][8:0]            stage2_two;
-  logic [3:0][8:0]            stage2_negative;
+  logic [15:0]                stage2_hv_high;
+  logic [15:0]                stage2_hv_low;
+  logic [15:0]                stage2_d_high;
+  logic [15:0]                stage2_d_low;
+  logic [8:0]                 stage2_hv_low_one;
+  logic [8:0]                 stage2_hv_low_two;
+  logic [8:0]                 stage2_hv_low_negative;
+  logic [8:0]                 stage2_d_low_one;
+  logic [8:0]                 stage2_d_low_two;
+  logic [8:0]                 stage2_d_low_negative;
   logic [16:0]                stage2_hv_sum;
   logic                       stage2_vertical_wins;
   logic                       stage2_diagonal0_wins;
   logic                       stage2_scaled;
 
-  // every sum is Booth encoded, so that the encoders run beside the compares
+  // every sum is Booth encoded before the ordering, so that the encoders run beside the compares
   for (genvar direction = 0; direction < 4; direction++) begin : second_tree
     alf_csa_tree #(
       .ROWS     (FIRST_ROWS),
@@ -135,7 +130,7 @@ module alf_classify (
       .OUT_ROWS (2)
     ) u_tree (
       .rows     (stage1_rows[direction]),
-      .carry_in ({1'b0, stage1_increment[direction]}),
+      .carry_in ({1'b0, stage1_negative[direction]}),
       .sums     (pair[direction])
     );
 
@@ -185,17 +180,39 @@ module alf_classify (
 
   assign hv_difference = hv_difference_rows[0] + hv_difference_rows[1];
   assign d_difference = d_difference_rows[0] + d_difference_rows[1];
+  assign vertical_wins = hv_difference[WIDTH-1];
+  assign diagonal0_wins = d_difference[WIDTH-1];
 
-  // The sums are kept in direction order and the ordering is left to the next stage, where
-  // the comparison results come straight from registers.
   always_ff @(posedge clk) begin
-    stage2_total <= total;
-    stage2_one <= digit_one;
-    stage2_two <= digit_two;
-    stage2_negative <= digit_negative;
+    if (vertical_wins) begin
+      stage2_hv_high <= total[VERTICAL];
+      stage2_hv_low <= total[HORIZONTAL];
+      stage2_hv_low_one <= digit_one[HORIZONTAL];
+      stage2_hv_low_two <= digit_two[HORIZONTAL];
+      stage2_hv_low_negative <= digit_negative[HORIZONTAL];
+    end else begin
+      stage2_hv_high <= total[HORIZONTAL];
+      stage2_hv_low <= total[VERTICAL];
+      stage2_hv_low_one <= digit_one[VERTICAL];
+      stage2_hv_low_two <= digit_two[VERTICAL];
+      stage2_hv_low_negative <= digit_negative[VERTICAL];
+    end
+    if (diagonal0_wins) begin
+      stage2_d_high <= total[DIAGONAL0];
+      stage2_d_low <= total[DIAGONAL1];
+      stage2_d_low_one <= digit_one[DIAGONAL1];
+      stage2_d_low_two <= digit_two[DIAGONAL1];
+      stage2_d_low_negative <= digit_negative[DIAGONAL1];
+    end else begin
+      stage2_d_high <= total[DIAGONAL1];
+      stage2_d_low <= total[DIAGONAL0];
+      stage2_d_low_one <= digit_one[DIAGONAL0];
+      stage2_d_low_two <= digit_two[DIAGONAL0];
+      stage2_d_low_negative <= digit_negative[DIAGONAL0];
+    end
     stage2_hv_sum <= hv_sum_rows[0] + hv_sum_rows[1];
-    stage2_vertical_wins <= hv_difference[WIDTH-1];
-    stage2_diagonal0_wins <= d_difference[WIDTH-1];
+    stage2_vertical_wins <= vertical_wins;
+    stage2_diagonal0_wins <= diagonal0_wins;
     stage2_scaled <= stage1_scaled;
   end
 
@@ -213,10 +230,13 @@ module alf_classify (
     return offset;
   endfunction
 
-  logic                                      same_order;
-  logic [1:0][2*DIGITS:0][PRODUCT_WIDTH-1:0] compare_rows;
-  logic [1:0][1:0][PRODUCT_WIDTH-1:0]        compare_sums;
-  logic [1:0]                                compare_negative;
+  logic [DIGITS-1:0][PRODUCT_WIDTH-1:0]      hv_product_rows;
+  logic [DIGITS-1:0][PRODUCT_WIDTH-1:0]      d_product_rows;
+  logic                                      hv_product_increment;
+  logic                                      d_product_increment;
+  logic [2*DIGITS:0][PRODUCT_WIDTH-1:0]      compare_rows;
+  logic [1:0][PRODUCT_WIDTH-1:0]             compare_sums;
+  logic [PRODUCT_WIDTH-1:0]                  compare_difference;
   logic                                      diagonal_main;
   logic [1:0]                                hv_strength;
   logic [1:0]                                d_strength;
@@ -226,77 +246,53 @@ module alf_classify (
   logic [4:0]                                hv_class;
   logic [4:0]                                d_class;
 
-  // The diagonal direction is the main one when hv1 * d0 - d1 * hv0 is negative. With V, H, D0
-  // and D1 for the direction sums, that difference is V * D1 - H * D0 when both comparisons
-  // pick the first sum and V * D0 - H * D1 when only the first one does, or the negation of
-  // these when the picks are swapped. Both are formed, and each is tested for being negative
-  // and for being positive, so that the ordering only selects a result bit at the end.
-  assign same_order = stage2_vertical_wins == stage2_diagonal0_wins;
+  alf_booth_rows #(
+    .DIGITS             (DIGITS),
+    .MULTIPLICAND_WIDTH (17),
+    .WIDTH              (PRODUCT_WIDTH)
+  ) u_hv_product (
+    .one           (stage2_d_low_one),
+    .two           (stage2_d_low_two),
+    .negative      (stage2_d_low_negative),
+    .multiplicand  ({1'b0, stage2_hv_high}),
+    .negate        (1'b0),
+    .rows          (hv_product_rows),
+    .top_increment (hv_product_increment)
+  );
 
-  for (genvar order = 0; order < 2; order++) begin : compare
-    localparam int VERTICAL_DIGITS = order == 0 ? DIAGONAL1 : DIAGONAL0;
-    localparam int HORIZONTAL_DIGITS = order == 0 ? DIAGONAL0 : DIAGONAL1;
-    logic [DIGITS-1:0][PRODUCT_WIDTH-1:0] vertical_rows;
-    logic [DIGITS-1:0][PRODUCT_WIDTH-1:0] horizontal_rows;
-    logic                                 vertical_increment;
-    logic                                 horizontal_increment;
-    logic [PRODUCT_WIDTH-1:0]             difference;
-    logic                                 zero;
+  alf_booth_rows #(
+    .DIGITS             (DIGITS),
+    .MULTIPLICAND_WIDTH (17),
+    .WIDTH              (PRODUCT_WIDTH)
+  ) u_d_product (
+    .one           (stage2_hv_low_one),
+    .two           (stage2_hv_low_two),
+    .negative      (stage2_hv_low_negative),
+    .multiplicand  ({1'b0, stage2_d_high}),
+    .negate        (1'b1),
+    .rows          (d_product_rows),
+    .top_increment (d_product_increment)
+  );
 
-    alf_booth_rows #(
-      .DIGITS             (DIGITS),
-      .MULTIPLICAND_WIDTH (17),
-      .WIDTH              (PRODUCT_WIDTH)
-    ) u_vertical_product (
-      .one           (stage2_one[VERTICAL_DIGITS]),
-      .two           (stage2_two[VERTICAL_DIGITS]),
-      .negative      (stage2_negative[VERTICAL_DIGITS]),
-      .multiplicand  ({1'b0, stage2_total[VERTICAL]}),
-      .negate        (1'b0),
-      .rows          (vertical_rows),
-      .top_increment (vertical_increment)
-    );
+  // The diagonal direction is the main one when hv1 * d0 - d1 * hv0 is negative. The two top
+  // increments add at bit 16, below the lowest bit of the offsets.
+  assign compare_rows[2*DIGITS-1:0] = {d_product_rows, hv_product_rows};
+  assign compare_rows[2*DIGITS] = -(booth_offset() << 1)
+                                | (PRODUCT_WIDTH'(hv_product_increment & d_product_increment) << 17)
+                                | (PRODUCT_WIDTH'(hv_product_increment ^ d_product_increment) << 16);
 
-    alf_booth_rows #(
-      .DIGITS             (DIGITS),
-      .MULTIPLICAND_WIDTH (17),
-      .WIDTH              (PRODUCT_WIDTH)
-    ) u_horizontal_product (
-      .one           (stage2_one[HORIZONTAL_DIGITS]),
-      .two           (stage2_two[HORIZONTAL_DIGITS]),
-      .negative      (stage2_negative[HORIZONTAL_DIGITS]),
-      .multiplicand  ({1'b0, stage2_total[HORIZONTAL]}),
-      .negate        (1'b1),
-      .rows          (horizontal_rows),
-      .top_increment (horizontal_increment)
-    );
+  alf_csa_tree #(
+    .ROWS     (2 * DIGITS + 1),
+    .WIDTH    (PRODUCT_WIDTH),
+    .OUT_ROWS (2)
+  ) u_compare (
+    .rows     (compare_rows),
+    .carry_in ('0),
+    .sums     (compare_sums)
+  );
 
-    // the two top increments add at bit 16, below the lowest bit of the offsets
-    assign compare_rows[order][2*DIGITS-1:0] = {horizontal_rows, vertical_rows};
-    assign compare_rows[order][2*DIGITS] = -(booth_offset() << 1)
-                                         | (PRODUCT_WIDTH'(vertical_increment & horizontal_increment) << 17)
-                                         | (PRODUCT_WIDTH'(vertical_increment ^ horizontal_increment) << 16);
-
-    alf_csa_tree #(
-      .ROWS     (2 * DIGITS + 1),
-      .WIDTH    (PRODUCT_WIDTH),
-      .OUT_ROWS (2)
-    ) u_tree (
-      .rows     (compare_rows[order]),
-      .carry_in ('0),
-      .sums     (compare_sums[order])
-    );
-
-    // The pair adds up to zero when a 3:2 step with all ones gives rows without common bits, a
-    // test that needs no carry chain.
-    assign difference = compare_sums[order][0] + compare_sums[order][1];
-    assign zero = ((compare_sums[order][0] ^ compare_sums[order][1])
-                   ^ {compare_sums[order][0][PRODUCT_WIDTH-2:0] | compare_sums[order][1][PRODUCT_WIDTH-2:0], 1'b0}) == '0;
-    assign compare_negative[order] = stage2_vertical_wins ? difference[PRODUCT_WIDTH-1]
-                                                          : !difference[PRODUCT_WIDTH-1] && !zero;
-  end
-
-  assign diagonal_main = same_order ? compare_negative[0] : compare_negative[1];
+  assign compare_difference = compare_sums[0] + compare_sums[1];
+  assign diagonal_main = compare_difference[PRODUCT_WIDTH-1];
 
   function automatic logic [1:0] strength(logic [15:0] high, logic [15:0] low);
     if (20'({high, 1'b0}) > 20'(low) * 20'd9) begin
@@ -307,11 +303,8 @@ module alf_classify (
     return 2'd0;
   endfunction
 
-  // strengths for either order, chosen by the registered comparisons
-  assign hv_strength = stage2_vertical_wins ? strength(stage2_total[VERTICAL], stage2_total[HORIZONTAL])
-                                            : strength(stage2_total[HORIZONTAL], stage2_total[VERTICAL]);
-  assign d_strength = stage2_diagonal0_wins ? strength(stage2_total[DIAGONAL0], stage2_total[DIAGONAL1])
-                                            : strength(stage2_total[DIAGONAL1], stage2_total[DIAGONAL0]);
+  assign hv_strength = strength(stage2_hv_high, stage2_hv_low);
+  assign d_strength = strength(stage2_d_high, stage2_d_low);
 
   // (sumH + sumV) * 64 >> 14, or * 96 >> 14 next to a virtual boundary
   assign activity_scaled = stage2_scaled ? 10'((19'(stage2_hv_sum) * 19'd3) >> 9) : 10'(stage2_hv_sum >> 8);

@@ -36,23 +36,23 @@ module alf_filter_sum #(
     return WIDTH'(TAPS) * offset;
   endfunction
 
-  // three operands in one 3:2 step and one carry chain, the carry input in the free bit
-  function automatic logic [11:0] add_three(logic [11:0] first, logic [11:0] second, logic [11:0] third,
-                                       logic carry_in);
-    logic [11:0] sum;
-    logic [11:0] carry;
-    sum = first ^ second ^ third;
-    carry = {(first[10:0] & second[10:0]) | (first[10:0] & third[10:0]) | (second[10:0] & third[10:0]),
-             carry_in};
-    return sum + carry;
-  endfunction
-
-  function automatic logic negative_sum(logic [11:0] first, logic [11:0] second, logic [11:0] third);
-    return 1'(add_three(first, second, third, 1'b0) >> 11);
+  // The clip decisions compare the sample with bounds around the centre rather than testing the
+  // difference, so that they run beside the subtraction and the pair sum starts earlier.
+  function automatic logic signed [11:0] clipped_difference(logic [9:0] sample, logic [9:0] centre, logic [1:0] index,
+                                                           logic signed [11:0] upper, logic signed [11:0] lower);
+    logic signed [11:0] value;
+    value = $signed({2'b00, sample});
+    if (index != 2'd0 && value > upper) begin
+      return LIMIT[index];
+    end else if (index != 2'd0 && value < lower) begin
+      return -LIMIT[index];
+    end
+    return value - $signed({2'b00, centre});
   endfunction
 
   // clipped pair sums
-  logic [11:0]                 center_inverted;
+  logic signed [3:0][11:0]     upper;
+  logic signed [3:0][11:0]     lower;
   logic [TAPS-1:0][11:0]       stage1_pair_sum;
   logic [TAPS-1:0][DIGITS-1:0] stage1_one;
   logic [TAPS-1:0][DIGITS-1:0] stage1_two;
@@ -60,64 +60,25 @@ module alf_filter_sum #(
   logic [9:0]                  stage1_center;
   logic                        stage1_vb_row;
 
-  assign center_inverted = ~{2'b00, center};
+  for (genvar index = 0; index < 4; index++) begin : bound
+    assign upper[index] = $signed({2'b00, center}) + LIMIT[index];
+    assign lower[index] = $signed({2'b00, center}) - LIMIT[index];
+  end
 
-  // Every pair sum the clip decisions can select is formed beside them, and each sum or
-  // decision takes one 3:2 step and one carry chain, so that only a multiplexer follows them.
-  // With the inverted center, sample - center - limit - 1 >= 0 means the sample clips high and
-  // sample - center + limit < 0 that it clips low.
   for (genvar tap = 0; tap < TAPS; tap++) begin : pair
-    logic [11:0]        sample_a;
-    logic [11:0]        sample_b;
-    logic [11:0]        limit;
-    logic [11:0]        plus_a;
-    logic [11:0]        minus_a;
-    logic [11:0]        plus_b;
-    logic [11:0]        minus_b;
-    logic               clip;
-    logic               high_a;
-    logic               low_a;
-    logic               high_b;
-    logic               low_b;
-    logic [11:0]        pair_sum;
+    logic signed [11:0] clipped_a;
+    logic signed [11:0] clipped_b;
+    logic signed [11:0] tap_upper;
+    logic signed [11:0] tap_lower;
     logic [7:0]         tap_coef;
     logic [DIGITS-1:0]  one;
     logic [DIGITS-1:0]  two;
     logic [DIGITS-1:0]  negative;
 
-    assign sample_a = {2'b00, pair_a[tap]};
-    assign sample_b = {2'b00, pair_b[tap]};
-    assign limit = LIMIT[clip_idx[tap]];
-    assign clip = clip_idx[tap] != 2'd0;
-
-    assign plus_a = add_three(sample_a, center_inverted, limit, 1'b1);
-    assign minus_a = add_three(sample_a, center_inverted, -limit, 1'b1);
-    assign plus_b = add_three(sample_b, center_inverted, limit, 1'b1);
-    assign minus_b = add_three(sample_b, center_inverted, -limit, 1'b1);
-    assign high_a = clip && !negative_sum(sample_a, center_inverted, -limit);
-    assign low_a = clip && plus_a[11];
-    assign high_b = clip && !negative_sum(sample_b, center_inverted, -limit);
-    assign low_b = clip && plus_b[11];
-
-    always_comb begin
-      if (high_a && high_b) begin
-        pair_sum = limit << 1;
-      end else if (low_a && low_b) begin
-        pair_sum = -(limit << 1);
-      end else if ((high_a && low_b) || (low_a && high_b)) begin
-        pair_sum = '0;
-      end else if (high_a) begin
-        pair_sum = plus_b;
-      end else if (low_a) begin
-        pair_sum = minus_b;
-      end else if (high_b) begin
-        pair_sum = plus_a;
-      end else if (low_b) begin
-        pair_sum = minus_a;
-      end else begin
-        pair_sum = add_three(sample_a, sample_b, ~{1'b0, center, 1'b0}, 1'b1);
-      end
-    end
+    assign tap_upper = upper[clip_idx[tap]];
+    assign tap_lower = lower[clip_idx[tap]];
+    assign clipped_a = clipped_difference(pair_a[tap], center, clip_idx[tap], tap_upper, tap_lower);
+    assign clipped_b = clipped_difference(pair_b[tap], center, clip_idx[tap], tap_upper, tap_lower);
 
     // a disabled filter gets zero coefficients, which return the centre sample
     assign tap_coef = enable ? coef[tap] : 8'd0;
@@ -133,7 +94,7 @@ module alf_filter_sum #(
     );
 
     always_ff @(posedge clk) begin
-      stage1_pair_sum[tap] <= pair_sum;
+      stage1_pair_sum[tap] <= clipped_a + clipped_b;
       stage1_one[tap] <= one;
       stage1_two[tap] <= two;
       stage1_negative[tap] <= negative;
@@ -196,16 +157,10 @@ module alf_filter_sum #(
     stage2_vb_row <= stage1_vb_row;
   end
 
-  // last compression and the low part of the final addition
-  localparam int LOW_WIDTH = 11;
-  localparam int HIGH_WIDTH = WIDTH - LOW_WIDTH;
-
-  logic [1:0][WIDTH-1:0]      stage3_sums;
-  logic [LOW_WIDTH:0]         low_sum;
-  logic [LOW_WIDTH-8:0]       stage3_low;
-  logic                       stage3_carry;
-  logic [1:0][HIGH_WIDTH-1:0] stage3_high;
-  logic                       stage3_vb_row;
+  // last compression and final addition
+  logic [1:0][WIDTH-1:0] stage3_sums;
+  logic [15:0]           stage3_scaled;
+  logic                  stage3_vb_row;
 
   alf_csa_tree #(
     .ROWS     (STAGE_ROWS),
@@ -217,25 +172,15 @@ module alf_filter_sum #(
     .sums     (stage3_sums)
   );
 
-  assign low_sum = stage3_sums[0][LOW_WIDTH-1:0] + stage3_sums[1][LOW_WIDTH-1:0];
-
-  // the upper bits are added in the next stage, so that neither stage holds the whole carry chain
   always_ff @(posedge clk) begin
-    stage3_low <= low_sum[LOW_WIDTH-1:7];
-    stage3_carry <= low_sum[LOW_WIDTH];
-    stage3_high[0] <= stage3_sums[0][WIDTH-1:LOW_WIDTH];
-    stage3_high[1] <= stage3_sums[1][WIDTH-1:LOW_WIDTH];
+    stage3_scaled <= 16'((stage3_sums[0] + stage3_sums[1]) >> 7);
     stage3_vb_row <= stage2_vb_row;
   end
 
-  // high part of the final addition, shift and clip
-  logic [HIGH_WIDTH-1:0] high_sum;
-  logic [15:0]           scaled;
-  logic signed [15:0]    shifted;
+  // final shift and clip
+  logic signed [15:0] shifted;
 
-  assign high_sum = stage3_high[0] + stage3_high[1] + HIGH_WIDTH'(stage3_carry);
-  assign scaled = {high_sum, stage3_low};
-  assign shifted = stage3_vb_row ? 16'($signed(scaled[15:3])) : $signed(scaled);
+  assign shifted = stage3_vb_row ? 16'($signed(stage3_scaled[15:3])) : $signed(stage3_scaled);
 
   always_ff @(posedge clk) begin
     if (shifted < 0) begin
