@@ -41,3 +41,12 @@ lanes and the wire between them lands in this path. The classifier's first
 stage is next at -143 ps. Both are addressed by the second round of fixes
 (commit feb97c0, placement place_4) and a rebalancing of the lane's
 compression stages.
+
+.. image:: place_3.png
+
+The picture (written by ``flow/layout_picture.py`` from a GDS streamed with
+``flow/stream_gds.py``, M8 and M9 hidden) shows the macro row along the north
+edge with logic in the pin channels, the three stripe buffers at the
+south-west, and the logic band filled from the west. The band's east end,
+beside the chroma line stores, holds few cells, so the outline could shrink
+once timing is closed.

@@ -45,3 +45,12 @@ only indicative.
      - not routed
      - not routed
      - 33,388 (design area)
+   * - place_4
+     - feb97c0
+     - detailed placement
+     - -316
+     - -136.6
+     - -15.5
+     - not routed
+     - not routed
+     - 34,464 (design area)
