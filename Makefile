@@ -6,6 +6,7 @@ SIGNOFF_OUT    := build/signoff
 all: place-timing
 
 include flow/flow.mk
+include flow/route.mk
 
 # reference model and bench cases
 cases:

@@ -1,0 +1,42 @@
+# the stages set the same cells aside as synthesis
+export FLOW_DONT_USE = $(DONT_USE)
+
+ROUTE_COMMON = $(STAGE_COMMON) flow/summary.tcl
+STREAM_INPUTS = $(PLATFORM_COPY)/config.mk
+
+.PHONY: cts route final gds layout-picture clock-report
+
+cts: place
+	$(call openroad_stage,cts,flow/cts.tcl,$(FLOW_BUILD)/5_cts.odb,$(FLOW_BUILD)/4_place.odb $(ROUTE_COMMON))
+
+route: cts
+	$(call openroad_stage,route,flow/route.tcl,$(FLOW_BUILD)/6_route.odb,$(FLOW_BUILD)/5_cts.odb $(ROUTE_COMMON))
+
+final: route
+	$(call openroad_stage,final,flow/finish.tcl,$(FLOW_BUILD)/6_final.odb,$(FLOW_BUILD)/6_route.odb $(ROUTE_COMMON))
+
+clock-report: final
+	$(call openroad_stage,clock_report,scripts/clock_report.tcl,$(FLOW_BUILD)/reports/clock_arrival.rpt,$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef $(STAGE_COMMON))
+
+# klayout steps, hashed like the others
+define klayout_stage
+	@mkdir -p $(FLOW_BUILD)/logs
+	@if FLOW_SETTINGS="$(FLOW_SETTINGS)" $(HASH) check $(1) $(3) $(2) $(4); then \
+		echo "$(1): inputs unchanged"; \
+	else \
+		echo "$(1): running, log in $(FLOW_BUILD)/logs/$(1).log"; \
+		rm -f $(3); \
+		klayout -zz -r $(2) $(5) > $(FLOW_BUILD)/logs/$(1).log 2>&1 || \
+			{ tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1; }; \
+		$(HASH) save $(1) $(3); \
+	fi
+endef
+
+gds: final
+	$(call klayout_stage,gds,flow/stream_gds.py,$(FLOW_BUILD)/6_final.gds,$(FLOW_BUILD)/6_final.def $(STREAM_INPUTS),\
+		-rd platform=$(PLATFORM_COPY) -rd design=vvc_alf \
+		-rd def_file=$(FLOW_BUILD)/6_final.def -rd gds_file=$(FLOW_BUILD)/6_final.gds)
+
+layout-picture: gds
+	$(call klayout_stage,layout_picture,flow/layout_picture.py,$(FLOW_BUILD)/layout.png,$(FLOW_BUILD)/6_final.gds,\
+		-rd platform=$(PLATFORM_COPY) -rd gds_file=$(FLOW_BUILD)/6_final.gds -rd png_file=$(FLOW_BUILD)/layout.png)

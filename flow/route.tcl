@@ -1,0 +1,48 @@
+source flow/open.tcl
+set ::clock_tree_built 1
+open_stage $::env(FLOW_BUILD)/5_cts.odb
+set_dont_use $::env(FLOW_DONT_USE)
+source flow/summary.tcl
+
+set reports $::env(FLOW_BUILD)/reports
+set summary $reports/6_route_timing.rpt
+file delete $summary
+
+# global route. The streams cross the macro row east to west, where M1 to M4 are blocked and M5 runs
+# upright, so the overflow is on the horizontal layers; derating those to 0.05 or 0.1 stopped
+# FastRoute on its edge usage counter (GRT-0229).
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.15
+set congestion $reports/6_congestion.rpt
+file delete $congestion
+global_route -congestion_iterations 5 -congestion_report_file $congestion -allow_congestion -verbose
+
+estimate_parasitics -global_routing
+timing_summary "global route" $summary
+
+# detailed routing only from a global route without overflow; the report lists each congested edge
+if {[file exists $congestion]} {
+  set file [open $congestion]
+  set overflow [regexp -all -line {^violation type} [read $file]]
+  close $file
+  if {$overflow > 0} {
+    error "global route leaves overflow, with $overflow congested edges listed in $congestion"
+  }
+}
+
+# antennas; the kit's LEF has no antenna rules, so this only guards a later one
+if {[check_antennas -report_file $reports/6_antenna_global.rpt] > 0} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_placement -verbose
+}
+
+# detailed route
+set drc_report $reports/6_route_drc.rpt
+detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+check_antennas -report_file $reports/6_antenna.rpt
+write_db $::env(FLOW_BUILD)/6_route.odb
+
+append_report $summary {
+  puts "detailed route: [detailed_route_num_drvs] violations, listed in $drc_report"
+  report_design_area
+}

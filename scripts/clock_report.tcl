@@ -1,0 +1,87 @@
+source flow/open.tcl
+set ::clock_tree_built 1
+set odb [expr {[info exists ::env(CLOCK_ODB)] ? $::env(CLOCK_ODB) : "$::env(FLOW_BUILD)/6_final.odb"}]
+open_stage $odb
+set spef [file rootname $odb].spef
+if {[file exists $spef]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+puts "clock arrival on $odb, parasitics [expr {[file exists $spef] ? "from $spef" : "estimated from placement"}]"
+
+# late arrival of the rising edge at a clock pin, {clock {corner ps}}
+proc rise_arrivals {pin} {
+  set found {}
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner clock]} {
+      continue
+    }
+    set time [expr {[sta::time_sta_ui [$path arrival]] - [sta::time_sta_ui [[sta::find_clock $clock] time rise]]}]
+    if {![dict exists $found $clock $corner] || $time > [dict get $found $clock $corner]} {
+      dict set found $clock $corner $time
+    }
+  }
+  $paths finish
+  return $found
+}
+
+# register clock pins, and every clock pin of a macro
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+  dict set sinks $pin register
+}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {![$master isBlock]} {
+      continue
+    }
+    set clock_terms [lmap mterm [$master getMTerms] {
+      expr {[$mterm getSigType] eq "CLOCK" ? [$mterm getName] : [continue]}
+    }]
+    foreach cell [get_cells -hierarchical -filter "ref_name == [$master getName]"] {
+      foreach term $clock_terms {
+        dict set sinks [get_pins -of_objects $cell -filter "lib_pin_name == $term"] macro
+      }
+    }
+  }
+}
+
+# arrivals by clock, corner and kind of sink; the paths exist once timing is updated
+report_tns -max
+set arrivals {}
+dict for {pin kind} $sinks {
+  dict for {clock corners} [rise_arrivals $pin] {
+    dict for {corner time} $corners {
+      set entry [list $time [get_full_name $pin]]
+      dict lappend arrivals [list $clock $corner $kind] $entry
+      dict lappend arrivals [list $clock $corner all] $entry
+    }
+  }
+}
+if {[dict size $arrivals] == 0} {
+  error "no clock reaches a register; the tree is missing or the clocks are ideal"
+}
+
+set report [open $::env(FLOW_BUILD)/reports/clock_arrival.rpt w]
+set header [format "%-10s %-6s %-9s %6s %8s %8s %8s %8s  %s" clock corner sinks count min mean max skew "latest sink"]
+puts $report $header
+puts $header
+foreach key [lsort [dict keys $arrivals]] {
+  set sorted [lsort -real -index 0 [dict get $arrivals $key]]
+  set times [lmap entry $sorted {lindex $entry 0}]
+  set min [lindex $times 0]
+  set max [lindex $times end]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set line [format "%-10s %-6s %-9s %6d %8.1f %8.1f %8.1f %8.1f  %s" {*}$key [llength $times] \
+    $min $mean $max [expr {$max - $min}] [lindex $sorted end 1]]
+  puts $report $line
+  puts $line
+}
+close $report
