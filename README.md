@@ -12,50 +12,64 @@ flat block on ASAP7 at 1.0 GHz with 15 SRAM macros, an AHB-Lite slave on a
 
 ## Targets and results
 
-Figures come from the runs named, on the commit given in runs/runs.rst.
+Figures come from the runs named, recorded in runs/ with their commits. The
+design is not signed off: the whole `signoff run` has not been made, because
+no routed database exists yet.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 ns | setup WNS -271 ps at placement | place_2 |
+| core clock at SS, 0.63 V, 100 C | 1.0 ns | setup WNS -218 ps at placement | place_3 |
 | throughput | one block per 8 cycles | 8.000 cycles per block in steady state | bench_1, run `workload` |
 | latency without stalls | at most 28 cycles | 28, and 44 including waits | bench_1, run `workload` |
 | bench | bit-exact and cycle-exact | 12 of 12 runs pass | bench_1 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | bench_1 |
-| cells | about 50,000 planned, ceiling 100,000 | 100,457 synthesized, 121,972 placed | place_2 |
-| utilization at start | 53% | 53.0% | place_2 |
-| outline | about 2:1, long side west to east | 349.7 x 177.1 um die | place_2 |
-| SLVT share | at most 25% of cells | 11.7% | place_2 |
-| static IR drop | at most 3% per rail | not measured yet | |
-| routing layers | signals M1 to M7, power M8 and M9 | set in the flow, not routed yet | |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | bench_1, repeated on 8555ff2 |
+| coverage | 90% of lines and branches | 99.0% of lines, 98.9% of branches | coverage run on 8555ff2 |
+| cells | about 50,000 planned | 100,457 synthesized, 115,277 placed | place_2, place_3 |
+| utilization at start | 53% | 53.0% | place_3 |
+| outline | about 2:1, long side west to east | 349.7 x 177.1 um die | place_3 |
+| SLVT share | at most 25% of cells | 12.5% | place_3 |
+| static IR drop | at most 3% per rail | not measured | |
+| routing | signals M1 to M7, power M8 and M9 | global route overflows | cts_1 |
 
 ## Status
 
 Closed:
-- Interface specification, filter arithmetic and design review table
-  (`doc/`), reference model (`model/`) and bench cases (`tests/cases/`).
+- Interface specification, filter arithmetic, floorplan and budgets, and the
+  design review table (`doc/`), the reference model (`model/`) and the bench
+  cases (`tests/cases/`, written by `tests/gen_cases.py`).
 - Full RTL at size with two luma lanes. The top-level bench passes all twelve
-  runs under `signoff run --only lock,design,bench`, and the mutant check
-  passes with seven survivors, listed in runs/bench_1.rst.
+  runs under `signoff run --only lock,design,bench`. Coverage passes, and the
+  mutant check passes with seven survivors, listed in runs/bench_1.rst as
+  weaknesses of the bench.
 - The four-state reset check (`scripts/fourstate.sh`) finds no unknown
-  control output after reset.
+  control output after reset, and fails when no reset is applied.
 - Constraints for the `func` and `shift` modes, ORFS synthesis at the slow
-  corner, and the team's floorplan, power-grid and placement stages.
+  corner without the withdrawn 256x256 macro, and the team's floorplan, power
+  grid and placement stages with eight scan chains. `signoff run --early` on
+  the placed database passes, and `scripts/check_floorplan.tcl` holds it to the
+  floorplan targets.
 
-Open:
-- Setup timing at placement misses by 271 ps. RTL fixes for the three worst
-  path groups are the next step.
-- The design is about twice the planned size.
-- Clock tree, routing, GDS and the whole sign-off run have not been done.
+Open (also in signoff/pending):
+- Setup at placement misses by 218 ps (place_3). The lane sums' second stage
+  and the classifier's first stage are the worst groups. A second round of RTL
+  changes made it worse (place_4) and was taken back.
+- The design is about twice the planned size, and global routing overflows
+  in the dense west half of the logic band (cts_1). Placement density, the
+  unbuffered scan enable and the size of the clock-gated groups come next.
+- Routing, GDS, the scan shift simulation on a routed netlist and the whole
+  sign-off run have not been made. Static IR drop has not been measured.
+- The design is flat, so flat timing across a hierarchy does not apply.
 
 ## Use
 
 | command | does |
 |---|---|
-| `make ci` | the test command: model self-checks, case regeneration, the sign-off bench, mutants, the flow through placement, the early sign-off run |
+| `make ci` | the test command: model self-checks, case regeneration, the sign-off bench, the four-state check, coverage, mutants, the flow through placement with the floorplan check, and the early sign-off run (about an hour) |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place-timing` | synthesis through placement and the placed timing report |
 | `make check-floorplan` | floorplan targets on the placed database |
 | `make cases` | regenerates `tests/cases/` from the model |
+| `make cts`, `make route` | clock tree and routing stages on the placed database |
 
 ## Tools
 
