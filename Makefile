@@ -1,7 +1,7 @@
 SIGNOFF_CONFIG := signoff/vvc_alf.toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: all cases check-cases model-test bench coverage mutants early fourstate ci signoff
+.PHONY: all cases check-cases model-test bench coverage mutants early fourstate scan-shift ci signoff
 
 all: place-timing
 
@@ -35,6 +35,9 @@ early: place
 # own checks
 fourstate:
 	scripts/fourstate.sh
+
+scan-shift: place
+	scripts/scan_shift.sh $(FLOW_BUILD)/4_place.odb
 
 # every landing
 ci:
