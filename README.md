@@ -48,6 +48,8 @@ Closed:
   grid and placement stages with eight scan chains. `signoff run --early` on
   the placed database passes, and `scripts/check_floorplan.tcl` holds it to the
   floorplan targets.
+- The scan shift simulation (`scripts/scan_shift.sh`) passes a pattern through
+  all eight chains of the placed netlist and fails on a broken chain (scan_1).
 
 Open (also in signoff/pending):
 - Setup at placement misses by 218 ps (place_3). The lane sums' second stage
@@ -56,8 +58,8 @@ Open (also in signoff/pending):
 - The design is about twice the planned size, and global routing overflows
   in the dense west half of the logic band (cts_1). Placement density, the
   unbuffered scan enable and the size of the clock-gated groups come next.
-- Routing, GDS, the scan shift simulation on a routed netlist and the whole
-  sign-off run have not been made. Static IR drop has not been measured.
+- Routing, GDS, the scan shift on a routed netlist and the whole sign-off
+  run have not been made. Static IR drop has not been measured.
 - The design is flat, so flat timing across a hierarchy does not apply.
 
 ## Use
@@ -70,6 +72,7 @@ Open (also in signoff/pending):
 | `make check-floorplan` | floorplan targets on the placed database |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make cts`, `make route` | clock tree and routing stages on the placed database |
+| `make scan-shift` | the scan shift simulation on the placed netlist |
 
 ## Tools
 
