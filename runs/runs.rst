@@ -54,3 +54,12 @@ only indicative.
      - not routed
      - not routed
      - 34,464 (design area)
+   * - place_5
+     - 8555ff2
+     - detailed placement
+     - -104
+     - -29.9
+     - -15.7
+     - not routed
+     - not routed
+     - 33,208 (design area)

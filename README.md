@@ -18,16 +18,16 @@ no routed database exists yet.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 ns | setup WNS -218 ps at placement | place_3 |
+| core clock at SS, 0.63 V, 100 C | 1.0 ns | setup WNS -104 ps at placement | place_5 |
 | throughput | one block per 8 cycles | 8.000 cycles per block in steady state | bench_1, run `workload` |
 | latency without stalls | at most 28 cycles | 28, and 44 including waits | bench_1, run `workload` |
 | bench | bit-exact and cycle-exact | 12 of 12 runs pass | bench_1 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | bench_1, repeated on 8555ff2 |
 | coverage | 90% of lines and branches | 99.0% of lines, 98.9% of branches | coverage run on 8555ff2 |
-| cells | about 50,000 planned | 100,457 synthesized, 115,277 placed | place_2, place_3 |
-| utilization at start | 53% | 53.0% | place_3 |
-| outline | about 2:1, long side west to east | 349.7 x 177.1 um die | place_3 |
-| SLVT share | at most 25% of cells | 12.5% | place_3 |
+| cells | about 50,000 planned | 100,457 synthesized, 113,368 placed | place_2, place_5 |
+| utilization at start | 53% | 53.0% | place_5 |
+| outline | about 2:1, long side west to east | 349.7 x 177.1 um die | place_5 |
+| SLVT share | at most 25% of cells | 14.7% | place_5 |
 | static IR drop | at most 3% per rail | not measured | |
 | routing | signals M1 to M7, power M8 and M9 | global route overflows | cts_1 |
 
@@ -52,9 +52,10 @@ Closed:
   all eight chains of the placed netlist and fails on a broken chain (scan_1).
 
 Open (also in signoff/pending):
-- Setup at placement misses by 218 ps (place_3). The lane sums' second stage
-  and the classifier's first stage are the worst groups. A second round of RTL
-  changes made it worse (place_4) and was taken back.
+- Setup at placement misses by 104 ps (place_5, the current commit's RTL).
+  The lane sums' second stage, the window context and the classifier's first
+  stage are the worst groups. A second round of RTL changes to the classifier
+  and lanes made it worse (place_4) and was taken back.
 - The design is about twice the planned size, and global routing overflows
   in the dense west half of the logic band (cts_1). Placement density, the
   unbuffered scan enable and the size of the clock-gated groups come next.
