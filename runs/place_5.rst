@@ -47,3 +47,8 @@ worst slack is still twice the -50 ps wanted before the clock tree. The next
 step is the lane's compression split (second stage ending at 19 carry-save
 rows, tried in the third round but built on the reverted file) on top of
 this commit.
+
+.. image:: place_5.png
+
+The picture is written by ``flow/layout_picture.py`` from a GDS streamed with
+``flow/stream_gds.py`` out of the placed database, with M8 and M9 hidden.

@@ -8,7 +8,7 @@ adds the CC-ALF correction, and returns each block on the same link. It is one
 flat block on ASAP7 at 1.0 GHz with 15 SRAM macros, an AHB-Lite slave on a
 400 MHz fabric clock for coefficients and configuration, and full scan.
 
-![placed layout](runs/place_3.png)
+![placed layout](runs/place_5.png)
 
 ## Targets and results
 
