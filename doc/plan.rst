@@ -605,6 +605,13 @@ domain is in reset, so that gated valid bits see the reset.
 
 Clock gates (``alf_clock_gate``, the ASAP7 integrated clock gate) stop the
 classifier, the lanes and the window registers when no block is in flight.
+A gate's enable is formed from registered state only, because the clock tree
+clocks each gate well ahead of its registers and a late enable loses that
+time. The gates of the input register and of the window context therefore
+open in every cycle in which a beat at 8-cycle spacing can be taken at the
+stream position, and ``in_valid`` selects the new data behind them. A beat
+that breaks the spacing is not taken into them, which leaves only the samples
+of that picture changed, and those are unspecified.
 In ``scan_mode`` the reset synchronizer is bypassed and ``scan_en`` opens
 every clock gate. The scan mode ``shift`` runs both clocks at 10 ns from the
 tester. The chains do not mix the two clock domains, so no lockup latch is

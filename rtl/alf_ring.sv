@@ -8,6 +8,8 @@ module alf_ring
   // beat being taken at this edge, for the context
   input  logic                               take_main,
   input  logic                               take_extra,
+  input  logic                               main_open,
+  input  logic                               extra_open,
   input  logic [BLOCK_BITS-1:0]              in_block,
   input  logic                               context_advance,
 
@@ -287,10 +289,13 @@ module alf_ring
   assign context_second = take_main && next_row_one;
   assign first_from_store = !next_first_ctu_row;
 
-  // The input port arrives late in the cycle, so take_main only opens the clock gates and the
-  // data selects below use the stream position alone. The engine advances the context at least
-  // one slot before the next column's first beat, so the two never meet in a stream that keeps
-  // the slot rules.
+  // The input port arrives late in the cycle and the clock gates are clocked well ahead of
+  // their registers, so in_valid never reaches a gate. A gate opens in every cycle in which a
+  // beat at 8-cycle spacing can be taken at the stream position (main_open, extra_open), and
+  // take_main selects the new data behind it. A beat that breaks the spacing is not taken
+  // into the context, which the specification allows, since it leaves the picture's samples
+  // unspecified. The engine advances the context at least one slot before the next column's
+  // first beat, so the two never meet in a stream that keeps the slot rules.
   logic middle_from_fill;
   logic bottom_from_stage;
 
@@ -299,21 +304,21 @@ module alf_ring
 
   alf_clock_gate u_top_gate (
     .clk         (clk),
-    .enable      (context_shift || context_advance || !rst_n),
+    .enable      ((main_open && next_row_after_one) || context_advance || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (top_clk)
   );
 
   alf_clock_gate u_middle_gate (
     .clk         (clk),
-    .enable      (context_shift || context_first || context_advance || !rst_n),
+    .enable      ((main_open && (next_row_after_one || next_column_start)) || context_advance || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (middle_clk)
   );
 
   alf_clock_gate u_bottom_gate (
     .clk         (clk),
-    .enable      (context_shift || context_second || !rst_n),
+    .enable      ((main_open && (next_row_after_one || next_row_one)) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (bottom_clk)
   );
@@ -323,27 +328,33 @@ module alf_ring
   logic [2:0][BLOCK_BITS-1:0] context_bottom;
 
   always_ff @(posedge top_clk) begin
-    context_top <= context_middle;
+    if (context_shift || context_advance) begin
+      context_top <= context_middle;
+    end
   end
 
   always_ff @(posedge middle_clk) begin
-    if (!middle_from_fill) begin
-      context_middle <= context_bottom;
-    end else begin
-      context_middle[0] <= block_of(first_fill_rows[0]);
-      context_middle[1] <= block_of(first_fill_rows[1]);
-      context_middle[2] <= first_from_store ? store_blocks[next_column_odd] : in_block;
+    if (context_shift || context_first || context_advance) begin
+      if (!middle_from_fill) begin
+        context_middle <= context_bottom;
+      end else begin
+        context_middle[0] <= block_of(first_fill_rows[0]);
+        context_middle[1] <= block_of(first_fill_rows[1]);
+        context_middle[2] <= first_from_store ? store_blocks[next_column_odd] : in_block;
+      end
     end
   end
 
   always_ff @(posedge bottom_clk) begin
-    context_bottom[2] <= in_block;
-    if (bottom_from_stage) begin
-      context_bottom[0] <= block_of(stage_rows[0]);
-      context_bottom[1] <= block_of(stage_rows[1]);
-    end else begin
-      context_bottom[0] <= block_of(second_fill_rows[0]);
-      context_bottom[1] <= block_of(second_fill_rows[1]);
+    if (context_shift || context_second) begin
+      context_bottom[2] <= in_block;
+      if (bottom_from_stage) begin
+        context_bottom[0] <= block_of(stage_rows[0]);
+        context_bottom[1] <= block_of(stage_rows[1]);
+      end else begin
+        context_bottom[0] <= block_of(second_fill_rows[0]);
+        context_bottom[1] <= block_of(second_fill_rows[1]);
+      end
     end
   end
 
@@ -352,13 +363,15 @@ module alf_ring
   // four-row stripe of a full-height bottom CTU row, one block row of the last three columns
   alf_clock_gate u_extra_gate (
     .clk         (clk),
-    .enable      (take_extra || !rst_n),
+    .enable      (extra_open || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (extra_clk)
   );
 
   always_ff @(posedge extra_clk) begin
-    extra_rows <= {in_block, extra_rows[2], extra_rows[1]};
+    if (take_extra) begin
+      extra_rows <= {in_block, extra_rows[2], extra_rows[1]};
+    end
   end
 
 endmodule

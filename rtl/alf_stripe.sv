@@ -327,19 +327,26 @@ module alf_stripe
     end
   end
 
+  // in_valid selects the data behind a gate that opens at 8-cycle spacing, as in the ring
+  logic [4:0] beat_gap;
+  logic       spacing_open;
+
+  assign spacing_open = beat_gap >= 5'd8;
+
   alf_clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (accept || !rst_n),
+    .enable      (spacing_open || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );
 
   always_ff @(posedge beat_clk) begin
-    beat_data <= in_data;
+    if (accept) begin
+      beat_data <= in_data;
+    end
   end
 
   // slot rules
-  logic [4:0] beat_gap;
   logic       gap_after_column;
   logic       needs_rule_gap;
 
@@ -369,14 +376,18 @@ module alf_stripe
   logic [2:0][BLOCK_BITS-1:0]      extra_rows;
   logic                            take_main;
   logic                            take_extra;
+  logic                            main_open;
+  logic                            extra_open;
   logic                            context_advance;
 
-  // in_valid and the start flag come last, ahead of the clock gates of the context
+  // in_valid and the start flag come last, so they only select data behind the context gates
   logic context_open;
 
   assign context_open = picture_open && position.main && !position.first_column;
   assign take_main = in_valid && !start_flag && context_open;
   assign take_extra = in_valid && !start_flag && picture_open && position.extra;
+  assign main_open = spacing_open && context_open;
+  assign extra_open = spacing_open && picture_open && position.extra;
   assign store_side = store_sides[beat_position.column[0]];
 
   alf_line_store u_line_store (
@@ -396,6 +407,8 @@ module alf_stripe
     .scan_en         (scan_en),
     .take_main       (take_main),
     .take_extra      (take_extra),
+    .main_open       (main_open),
+    .extra_open      (extra_open),
     .in_block        (in_data[BLOCK_BITS-1:0]),
     .context_advance (context_advance),
     .beat_valid      (beat_valid),

@@ -20,6 +20,7 @@ module vvc_alf_tb;
   localparam int LATENCY_BOUND = 28;
   localparam int PICTURE_START = 266;
   localparam int LANE3_BOUND = 64;
+  localparam int EDGE_SWEEP_LIMIT = 64;
 
   localparam logic [15:0] ID_REG = 16'h0000;
   localparam logic [15:0] PICTURE_SIZE_REG = 16'h0004;
@@ -172,10 +173,12 @@ module vvc_alf_tb;
   logic [303:0] expect_lines [MAX_BEATS];
   logic [47:0] regs_lines [MAX_WRITES];
   logic [47:0] regs_b_lines [MAX_WRITES];
+  logic [303:0] expect_b_lines [MAX_CAPTURE];
   int beat_count = 0;
   int expect_count = 0;
   int regs_count = 0;
   int regs_b_count = 0;
+  int expect_b_count = 0;
   string case_name = "";
   string info_lines [$];
   bit regs_set_virtual = 1'b0;
@@ -642,6 +645,22 @@ module vvc_alf_tb;
         regs_b_count = int'(regs_b_lines[0][31:0]);
         if (regs_b_count > MAX_TRANSFERS / 2 || regs_b_lines[regs_b_count] === '1 || regs_b_lines[regs_b_count + 1] !== '1)
           abort($sformatf("%s does not hold the writes that its first line gives", path));
+      end
+
+      // the same outputs from the other coefficient bank
+      expect_b_count = 0;
+      path = {folder, "/expect_b.hex"};
+      if (file_exists(path)) begin
+        foreach (expect_b_lines[i])
+          expect_b_lines[i] = '1;
+        $readmemh(path, expect_b_lines);
+        expect_b_count = int'(expect_b_lines[0][31:0]);
+        if (expect_b_count != expect_count || expect_b_count > MAX_CAPTURE - 2 ||
+            expect_b_lines[expect_b_count] === '1 || expect_b_lines[expect_b_count + 1] !== '1)
+          abort($sformatf("%s does not hold the outputs of expect.hex", path));
+        for (int i = 1; i <= expect_b_count; i++)
+          if (expect_b_lines[i][303:272] != expect_lines[i][303:272] || expect_b_lines[i][271:240] != expect_lines[i][271:240])
+            abort($sformatf("%s: output %0d differs from expect.hex in its edge or side information", path, i - 1));
       end
 
       path = {folder, "/info.txt"};
@@ -1605,6 +1624,130 @@ module vvc_alf_tb;
       note($sformatf("swap: first picture again after the refused writes, %0d outputs checked, %0d output errors",
                      observed_count, output_errors));
       reg_expect(BANK_REG, bank_value(1, 1'b0, 1'b0), '1, "swap: first picture again: ");
+
+      // the active bank now holds the words of regs.hex and the other bank those of regs_b.hex
+      swap_at_picture_start(active_bank);
+    endtask
+
+    // swap request against a picture start
+
+    function void play_edge_picture(longint origin);
+      play_origin = origin;
+      observed_count = 0;
+      edge_only_count = 0;
+      captured_count = 0;
+      push_source(origin);
+      for (int k = 1; k <= expect_count; k++)
+        expect_push(origin + longint'(expect_lines[k][303:272]), expect_lines[k][271:0], 1'b1, 1'b1);
+    endfunction
+
+    function int blocks_from_bank(int bank, int expect_bank);
+      int count;
+      count = 0;
+      for (int k = 0; k < captured_count && k < expect_count; k++)
+        if (captured[k] === (bank == expect_bank ? expect_lines[k + 1][271:0] : expect_b_lines[k + 1][271:0]))
+          count++;
+      return count;
+    endfunction
+
+    function void judge_edge_picture(int bank, int expect_bank, string what);
+      int from_bank;
+      int from_other;
+      from_bank = blocks_from_bank(bank, expect_bank);
+      from_other = blocks_from_bank(bank ^ 1, expect_bank);
+      if (captured_count != expect_count || from_bank != expect_count)
+        fail($sformatf("%s%0d of %0d blocks left, %0d of them filtered with bank %0d, which BANK names, and %0d with bank %0d",
+                       what, captured_count, expect_count, from_bank, bank, from_other, bank ^ 1));
+    endfunction
+
+    // the length of the crossing is not specified, so the edge that serves a BANK write is known only to lie
+    // between its address phase and the end of its response, and the picture start is swept across that
+    // window one core edge at a time, at both phases of the two clocks, to meet the serving edge once
+    task swap_at_picture_start(int expect_bank);
+      longint origin;
+      longint start_edge;
+      longint fabric_index;
+      longint earliest;
+      longint latest;
+      logic [31:0] value;
+      string what;
+      int offset;
+      int id;
+      int cases;
+      int first_taken;
+      int pending;
+      bit past_window;
+      real lead;
+
+      load_case("swap_edge");
+      if (expect_b_count != expect_count)
+        abort("swap_edge: expect_b.hex missing");
+      source_from_case();
+      configuration_from_case();
+      check_case_against_model();
+      program_case(1'b0, 1'b0, 1'b1, 1'b0);
+
+      for (int phase = 0; phase < 2; phase++) begin
+        first_taken = -1;
+        pending = 0;
+        cases = 0;
+        past_window = 1'b0;
+        lead = 0.0;
+        for (offset = -1; !past_window; offset++) begin
+          what = $sformatf("swap_edge: picture start %0d edges after the request's address phase: ", offset);
+          if (offset > EDGE_SWEEP_LIMIT)
+            abort($sformatf("bench: a BANK write still open %0d core edges after its address phase", EDGE_SWEEP_LIMIT));
+          arm_watchdog(20000.0);
+          ahb_wait_idle();
+          fabric_index = fabric_edge + 4;
+          if (fabric_index % 2 != phase)
+            fabric_index++;
+          start_edge = first_core_edge_after(fabric_edge_time(fabric_index)) + offset;
+          lead = fabric_edge_time(fabric_index) - core_edge_time(start_edge - offset - 1);
+          origin = start_edge - source_edge[0];
+          play_edge_picture(origin);
+          wait_fabric_edge(fabric_index - 1);
+          id = ahb_issue(BANK_REG, 1'b1, 32'h2);
+          ahb_wait(id);
+          check_okay(id, what);
+          if (!same_moment(transfer_accept_time[tslot(id)], fabric_edge_time(fabric_index)))
+            abort("bench: the swap request missed its address phase");
+          earliest = first_core_edge_after(transfer_accept_time[tslot(id)]);
+          latest = first_core_edge_after(transfer_end_time[tslot(id)]) - 1;
+          past_window = latest < start_edge;
+          wait_outputs(64);
+          cases++;
+
+          reg_read(BANK_REG, value, what);
+          if (value === bank_value(active_bank ^ 1, 1'b0, 1'b0)) begin
+            if (earliest >= start_edge)
+              fail({what, "a request that cannot have reached the core before the picture start swapped the banks for that picture"});
+            if (first_taken < 0)
+              first_taken = offset;
+            active_bank ^= 1;
+            judge_edge_picture(active_bank, expect_bank, what);
+          end else if (value === bank_value(active_bank, 1'b1, 1'b0)) begin
+            if (latest < start_edge)
+              fail({what, "a request answered before the picture start was left pending"});
+            pending++;
+            judge_edge_picture(active_bank, expect_bank, what);
+
+            // the request left pending goes to the next picture start
+            start_stream(origin);
+            play_edge_picture(origin);
+            wait_outputs(64);
+            active_bank ^= 1;
+            reg_expect(BANK_REG, bank_value(active_bank, 1'b0, 1'b0), '1, {what, "next picture: "});
+            judge_edge_picture(active_bank, expect_bank, {what, "next picture: "});
+          end else begin
+            fail($sformatf("%sBANK reads %h, neither the swap done (%h) nor pending (%h)", what, value,
+                           bank_value(active_bank ^ 1, 1'b0, 1'b0), bank_value(active_bank, 1'b1, 1'b0)));
+            active_bank = int'(value[0]);
+          end
+        end
+        note($sformatf("swap_edge: fabric edges %.2f ns past a core edge: %0d picture starts from 1 edge before a swap request's address phase to %0d edges after it, %0d left the request pending, the first to take it came %0d edges after",
+                       lead, cases, offset - 1, pending, first_taken));
+      end
     endtask
 
     // slot rules: counts, RW1C, and a swap after a picture that lost blocks

@@ -388,7 +388,33 @@ def case_swap(rng):
     result = stream.run_stream(items)
     regs = configuration_writes(first) + coefficient_writes(words_a) + START_WRITES
     notes = ["bench_swap_request_after_regs_b 1"]
-    return write_case("swap", items, result, regs, coefficient_writes(words_b), notes)
+    counts = write_case("swap", items, result, regs, coefficient_writes(words_b), notes)
+    case_swap_edge(rng, words_a, words_b)
+    return counts
+
+
+def case_swap_edge(rng, words_a, words_b):
+    # one small picture under each bank of the swap case, for requests that meet its picture start
+    side = np.array([[model.make_side(luma_enable=1, cb_enable=1, cr_enable=1, luma_set=19, cb_alt=2, cr_alt=5,
+                                      cc_cb_filter=3, cc_cr_filter=1, reserved=9)]])
+    # noise rather than a natural picture, whose flat and saturated patches leave some blocks unchanged
+    luma = rng.integers(200, 824, (8, 16))
+    picture = model.Picture(16, 8, 32, luma, natural_chroma(rng, luma, 480), natural_chroma(rng, luma, 560), side)
+    edges = stream.clean_edges(16, 8, 32, 0)
+    items = [stream.StreamPicture(picture, model.CoefficientStore(words), edges) for words in (words_a, words_b)]
+    result_a, result_b = [stream.run_stream([item]) for item in items]
+
+    # every block must tell the banks apart in each component
+    for (edge_a, data_a), (edge_b, data_b) in zip(result_a.outputs, result_b.outputs):
+        fields = [(data >> low) & ((1 << bits) - 1) for data in (data_a, data_b)
+                  for low, bits in ((0, 160), (160, 40), (200, 40))]
+        if edge_a != edge_b or any(fields[n] == fields[n + 3] for n in range(3)):
+            raise RuntimeError("a block of swap_edge gives the same output from both banks")
+
+    regs = configuration_writes(picture) + START_WRITES
+    notes = ["expect_reads regs of case swap", "expect_b_reads regs_b of case swap"]
+    write_case("swap_edge", items[:1], result_a, regs, notes=notes)
+    write_hex(CASES_DIR / "swap_edge" / "expect_b.hex", [timed(e, d) for e, d in result_b.outputs], 76)
 
 
 def broken_edges(width, height, ctu):
