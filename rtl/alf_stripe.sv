@@ -380,14 +380,25 @@ module alf_stripe
   logic                            extra_open;
   logic                            context_advance;
 
+  // The kind of the next beat's position is deep logic, and the context's data selects reach about
+  // 3,000 registers, so it is registered. It is then valid one cycle after the counters advance,
+  // well ahead of a beat that keeps the 8-cycle spacing.
+  logic main_position;
+  logic extra_position;
+
+  always_ff @(posedge clk) begin
+    main_position <= position.main && !position.first_column;
+    extra_position <= position.extra;
+  end
+
   // in_valid and the start flag come last, so they only select data behind the context gates
   logic context_open;
 
-  assign context_open = picture_open && position.main && !position.first_column;
+  assign context_open = picture_open && main_position;
   assign take_main = in_valid && !start_flag && context_open;
-  assign take_extra = in_valid && !start_flag && picture_open && position.extra;
+  assign take_extra = in_valid && !start_flag && picture_open && extra_position;
   assign main_open = spacing_open && context_open;
-  assign extra_open = spacing_open && picture_open && position.extra;
+  assign extra_open = spacing_open && picture_open && extra_position;
   assign store_side = store_sides[beat_position.column[0]];
 
   alf_line_store u_line_store (
