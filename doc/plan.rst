@@ -705,10 +705,13 @@ Budgets
      - ``set_max_delay`` of 1.0 ns, no hold check
      -
    * - Clock trees
-     - insertion delay at most 600 ps and skew at most 100 ps at the slow
-       corner, over the registers and the macro clock pins of each clock
+     - insertion delay at most 600 ps over every sink, and skew at most
+       100 ps over the registers of each clock, at the slow corner
      - skew is a tenth of the core clock period, and the input and output
-       budgets count from the registers' mean arrival
+       budgets count from the registers' mean arrival. The macro clock pins
+       are hung higher in the tree, to lead the registers' mean arrival by
+       40 ps at the fast corner, because every SRAM input needs 50 ps of
+       hold
    * - SLVT cells
      - at most 25% of cells
      -

@@ -9,9 +9,6 @@ file mkdir $reports
 # clock wires on M5, whose resistance is well under the platform's default estimate
 set_wire_rc -clock -layer M5
 
-# The macros stay on the tree. The tree builder gives them a subtree of their own that lands ahead of
-# the flip-flops, which covers the 50 ps of hold that their inputs need.
-
 # The tree builder puts a clock gate at the root of its own subtree, so a gate of 2,000 flip-flops
 # was clocked about 330 ps ahead of them and its enable, which comes from the input stream, lost as
 # much. Each large gate is cloned for groups of at most 64 sinks, split by location, so that the gates
@@ -64,6 +61,16 @@ foreach gate $gates {
 }
 puts "[llength $gates] clock gates, $clones clones"
 
+# each gate drives up to 64 sinks, and at the x1 drive their clock pins reached 278 ps of slew at
+# the typical corner in signoff_1, so every gate takes the x4 drive
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match ICGx1_* [$master getName]]} {
+    $inst swapMaster [$db findMaster [string map {ICGx1_ ICGx4_} [$master getName]]]
+  }
+}
+
 # the clones' test enables hang on the scan_en tree, which is buffered again with its case analysis
 # lifted, as in placement; left alone they reached 3.4 ns of slew in route_1
 set scan_controls [get_ports {scan_en scan_mode}]
@@ -98,6 +105,81 @@ file delete $summary
 timing_summary "after the tree" $summary
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
+
+# worst slew at the register and macro clock pins
+set clock_pins [lsort -real -decreasing -index 0 [lmap pin [all_registers -clock_pins] {
+  list [get_property $pin slew_max] [get_full_name $pin]
+}]]
+append_report $summary {
+  puts "clock pin slew after the tree, worst five:"
+  foreach entry [lrange $clock_pins 0 4] {
+    puts [format "  %6.1f ps %s" {*}$entry]
+  }
+}
+
+# The SRAM inputs need 50 ps of hold at every corner. Clocked with the registers, each of their 1,900
+# or so pins took a few delay cells in the channel at the macro pins (8,544 hold cells in route_1).
+# Each macro clock pin therefore moves up the tree, one buffer level at a time, until it leads the
+# registers' mean arrival at the fast corner by 40 ps.
+proc fast_arrival {pin} {
+  set latest {}
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ fast \S+ (\S+) \^ \(clock prop} [$path tag] -> clock]} {
+      set time [expr {[sta::time_sta_ui [$path arrival]] - [sta::time_sta_ui [[sta::find_clock $clock] time rise]]}]
+      if {$latest eq {} || $time > $latest} {
+        set latest $time
+      }
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+report_tns -max
+set register_arrivals {}
+foreach pin [all_registers -clock_pins -clock [get_clocks core_clk]] {
+  set time [fast_arrival $pin]
+  if {$time ne {}} {
+    lappend register_arrivals $time
+  }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+set macro_target [expr {$register_mean - 40.0}]
+puts [format "core_clk registers: mean fast arrival %.1f ps, macro target %.1f ps" $register_mean $macro_target]
+
+set macro_masters [lsort -unique [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]}
+}]]
+foreach master $macro_masters {
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $master"] -filter "direction == input"] {
+    # the macros' LEF marks no pin as a clock, so the clock network tells
+    if {[llength [get_property $pin clocks]] == 0} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set start [fast_arrival $pin]
+    for {set level 0} {$level < 4 && [fast_arrival $pin] > $macro_target} {incr level} {
+      set net [$iterm getNet]
+      set drivers [lmap driver [$net getITerms] {expr {[$driver isOutputSignal] ? $driver : [continue]}}]
+      if {[llength $drivers] != 1 || ![string match BUF* [[[[lindex $drivers 0] getInst] getMaster] getName]]} {
+        break
+      }
+      set buffer [[lindex $drivers 0] getInst]
+      $iterm disconnect
+      $iterm connect [[$buffer findITerm A] getNet]
+      # a leaf buffer left without loads goes
+      if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+      }
+      report_tns -max
+    }
+    puts [format "%s: fast arrival %.1f to %.1f ps, %d levels up" [get_full_name $pin] $start [fast_arrival $pin] $level]
+  }
+}
+estimate_parasitics -placement
 
 # setup, then hold with margin, at both corners. The delay cells, which the platform's *xp* pattern
 # bars, give more delay per cell than buffers and are let back for hold.

@@ -95,8 +95,8 @@ define openroad_stage
 	else \
 		echo "$(1): running, log in $(FLOW_BUILD)/logs/$(1).log"; \
 		rm -f $(3); \
-		FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) \
-			openroad -exit -no_init -threads $(FLOW_THREADS) $(2) > $(FLOW_BUILD)/logs/$(1).log 2>&1 || \
+		FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(or $(5),$(FLOW_THREADS)) \
+			openroad -exit -no_init -threads $(or $(5),$(FLOW_THREADS)) $(2) > $(FLOW_BUILD)/logs/$(1).log 2>&1 || \
 			{ tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1; }; \
 		$(HASH) save $(1) $(3); \
 	fi

@@ -162,21 +162,113 @@ foreach flops $chains {
   incr chain
 }
 
-# scan_en reaches every scan flop and clock gate, but its case analysis hides it from buffer_ports and
-# repair_design, which would leave one net of over 12,000 pins. The case analysis is lifted for them.
+# scan_en reaches every scan flop and clock gate, but its case analysis hides it from buffer_ports,
+# so it is lifted for that command
 set scan_controls [get_ports {scan_en scan_mode}]
 unset_case_analysis $scan_controls
 buffer_ports
 set_case_analysis 0 $scan_controls
 
-# global placement; a density of 0.50 spread the logic and raised both the overflow and the TNS
-global_placement -timing_driven -routability_driven -density 0.60
+# The scan enable tree is built here, by the locations of the quick placement. Left to
+# repair_design, its 13,000 loads kept that command, and the placer's own timing pass, for over
+# 40 minutes on one net. Groups of at most 24 pins are split by bisection along the longer side,
+# and each group gets a buffer at its centre.
+proc split_pins {pins limit} {
+  if {[llength $pins] <= $limit} {
+    return [list $pins]
+  }
+  set xs [lmap iterm $pins {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $pins {lindex [[$iterm getInst] getLocation] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed [lsort -integer -index 0 [lmap iterm $pins {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]]
+  set half [expr {[llength $keyed] / 2}]
+  return [concat [split_pins [lmap entry [lrange $keyed 0 [expr {$half - 1}]] {lindex $entry 1}] $limit] \
+                 [split_pins [lmap entry [lrange $keyed $half end] {lindex $entry 1}] $limit]]
+}
+
+set enable_net [[[lindex $scan_flops 0] findITerm SE] getNet]
+set tree_buffer [$db findMaster BUFx4_ASAP7_75t_$flop_vt]
+set pins [lmap iterm [$enable_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set level 0
+set tree_buffers 0
+while {[llength $pins] > 24} {
+  set inputs {}
+  foreach group [split_pins $pins 24] {
+    set name "scan_enable_tree_${level}_$tree_buffers"
+    set buffer [odb::dbInst_create $block $tree_buffer $name]
+    set net [odb::dbNet_create $block $name]
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    lappend inputs [$buffer findITerm A]
+    incr tree_buffers
+  }
+  set pins $inputs
+  incr level
+}
+foreach iterm $pins {
+  $iterm connect $enable_net
+}
+puts "scan enable tree: $tree_buffers buffers in $level levels"
+
+# Partial blockages where global routing overflowed in earlier runs: the band along the south edge of
+# the macro row, where the line-store data turns west, and the stripe-buffer corner, where the ring
+# meets the west pins. Cells there are held to a lower density, which leaves tracks for the wires.
+set macro_bottom {}
+set buffer_right 0
+set buffer_top 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[string match fakeram* [$master getName]]} {
+    if {$macro_bottom eq {} || [$box yMin] < $macro_bottom} {
+      set macro_bottom [$box yMin]
+    }
+  } else {
+    set buffer_right [expr {max($buffer_right, [$box xMax])}]
+    set buffer_top [expr {max($buffer_top, [$box yMax])}]
+  }
+}
+set core [$block getCoreArea]
+set band [expr {12 * $dbu}]
+set spread [expr {12 * $dbu}]
+set macro_band [odb::dbBlockage_create $block [$core xMin] [expr {$macro_bottom - $band}] [$core xMax] $macro_bottom]
+$macro_band setMaxDensity 40
+set buffer_corner [odb::dbBlockage_create $block [$core xMin] [$core yMin] [expr {$buffer_right + $spread}] [expr {$buffer_top + $spread}]]
+$buffer_corner setMaxDensity 40
+
+# global placement; a density of 0.50 spread the logic and raised both the overflow and the TNS.
+# One timing-driven pass: the placer's second, at an overflow of 0.2, spent over 40 minutes in its
+# repair_design on the scan enable net. That net now has its tree before placement, and the second
+# pass has not been tried again.
+global_placement -timing_driven -routability_driven -density 0.60 -timing_driven_net_reweight_overflow {64}
+
+# the partial blockages only guide global placement
+odb::dbBlockage_destroy $macro_band
+odb::dbBlockage_destroy $buffer_corner
+
+write_db $::env(FLOW_BUILD)/4_global.odb
 
 # electrical repair and legalization
 estimate_parasitics -placement
-unset_case_analysis $scan_controls
-repair_design
-set_case_analysis 0 $scan_controls
+repair_design -verbose
+detailed_placement
+
+# setup repair on the legal placement, with ideal clocks
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 200
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -12,8 +12,11 @@ cts: place
 global-route: cts
 	$(call openroad_stage,global_route,flow/global_route.tcl,$(FLOW_BUILD)/6_global.odb,$(FLOW_BUILD)/5_cts.odb $(ROUTE_COMMON))
 
+# the detailed router runs alone, on all but one core
+ROUTE_THREADS := 14
+
 route: global-route
-	$(call openroad_stage,route,flow/route.tcl,$(FLOW_BUILD)/6_route.odb,$(FLOW_BUILD)/6_global.odb $(ROUTE_COMMON))
+	$(call openroad_stage,route,flow/route.tcl,$(FLOW_BUILD)/6_route.odb,$(FLOW_BUILD)/6_global.odb $(ROUTE_COMMON),$(ROUTE_THREADS))
 
 final: route
 	$(call openroad_stage,final,flow/finish.tcl,$(FLOW_BUILD)/6_final.odb,$(FLOW_BUILD)/6_route.odb $(ROUTE_COMMON))

@@ -37,18 +37,21 @@ set sinks {}
 foreach pin [all_registers -clock_pins] {
   dict set sinks $pin register
 }
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {![$master isBlock]} {
-      continue
-    }
-    set clock_terms [lmap mterm [$master getMTerms] {
-      expr {[$mterm getSigType] eq "CLOCK" ? [$mterm getName] : [continue]}
-    }]
-    foreach cell [get_cells -hierarchical -filter "ref_name == [$master getName]"] {
-      foreach term $clock_terms {
-        dict set sinks [get_pins -of_objects $cell -filter "lib_pin_name == $term"] macro
+# the macros' LEF marks no pin as a clock, so the clock network tells
+set macro_masters [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
+  expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]}
+}]]
+foreach master $macro_masters {
+  foreach cell [get_cells -hierarchical -filter "ref_name == $master"] {
+    set found 0
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[llength [get_property $pin clocks]] > 0} {
+        dict set sinks $pin macro
+        incr found
       }
+    }
+    if {$found == 0} {
+      error "no clock reaches macro [get_full_name $cell]"
     }
   }
 }
@@ -86,18 +89,20 @@ foreach key [lsort [dict keys $arrivals]] {
 }
 close $report
 
-# the plan's tree budget at the slow corner, over every sink of a clock
+# the plan's tree budget at the slow corner: insertion over every sink, skew over the registers,
+# since the macros are clocked early on purpose
 set failures 0
 foreach clock {core_clk fabric_clk} {
-  set key [list $clock slow all]
-  if {![dict exists $arrivals $key]} {
+  set all_key [list $clock slow all]
+  set register_key [list $clock slow register]
+  if {![dict exists $arrivals $all_key] || ![dict exists $arrivals $register_key]} {
     puts "FAIL  $clock has no arrival at the slow corner"
     incr failures
     continue
   }
-  set times [lmap entry [dict get $arrivals $key] {lindex $entry 0}]
-  set max [tcl::mathfunc::max {*}$times]
-  set skew [expr {$max - [tcl::mathfunc::min {*}$times]}]
+  set max [tcl::mathfunc::max {*}[lmap entry [dict get $arrivals $all_key] {lindex $entry 0}]]
+  set times [lmap entry [dict get $arrivals $register_key] {lindex $entry 0}]
+  set skew [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
   foreach {figure value limit} [list insertion $max 600.0 skew $skew 100.0] {
     set verdict [expr {$value <= $limit ? "pass" : "FAIL"}]
     puts [format "%-5s %s %s %.1f ps, at most %.0f ps" $verdict $clock $figure $value $limit]
