@@ -194,9 +194,10 @@ set tree_buffers 0
 while {[llength $pins] > 24} {
   set inputs {}
   foreach group [split_pins $pins 24] {
+    # a net may not share its buffer's name in the netlist
     set name "scan_enable_tree_${level}_$tree_buffers"
     set buffer [odb::dbInst_create $block $tree_buffer $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     set x 0
     set y 0
     foreach iterm $group {

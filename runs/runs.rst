@@ -135,3 +135,48 @@ only indicative.
      - 2,137
      - 23,901 router violations, 14 DRC rules, 1,436 shorts
      - 17,386 cells, die 62,378 um2
+   * - place_8a
+     - e1204e7, placement with setup repair
+     - detailed placement
+     - -284
+     - -504.0
+     - -0.6
+     - 10,000 or more (estimate, no congestion iterations)
+     - not routed
+     - 34,102 (design area)
+   * - place_8b
+     - e1204e7, place_8a with partial blockages
+     - detailed placement
+     - -253
+     - -478.2
+     - -1.2
+     - 9,604 (estimate, no congestion iterations)
+     - not routed
+     - 34,159 (design area)
+   * - cts_2
+     - place_8b through the tree stage of 030b288
+     - clock tree and repair
+     - -250.6
+     - -664.6
+     - +27.9 (fast +8.5)
+     - not routed
+     - not routed
+     - 35,863 (design area)
+   * - cts_2
+     - same
+     - global route (5 congestion iterations)
+     - -624.1 (estimate)
+     - -1458.2
+     - -4.4 (fast -41.6)
+     - 1,107
+     - not routed
+     - 35,863 (design area)
+   * - place_9
+     - 4bbb539 RTL, scripts of 030b288
+     - detailed placement
+     - -109
+     - -21.2
+     - -8.4
+     - 1,066 edges, overflow 1,267 (estimate, no congestion iterations)
+     - not routed
+     - 33,947 (design area)

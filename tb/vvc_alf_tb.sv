@@ -12,6 +12,8 @@ module vvc_alf_tb;
   localparam real FABRIC_PERIOD = 2.5;
   localparam real FABRIC_PHASE = 0.37;
   localparam real SAMPLE_LEAD = 0.05;
+  localparam real PULSE_LEAD = 0.15;
+  localparam real PULSE_TAIL = 0.08;
 
   localparam int SLOT = 8;
   localparam int RULE_GAP = 16;
@@ -1938,6 +1940,9 @@ module vvc_alf_tb;
       longint reset_edge;
       longint release_edge;
       longint first_edge;
+      longint quiet_edge;
+      longint pulse_edge;
+      longint pulse_fabric_edge;
       realtime release_time;
       logic [31:0] side;
       int middle;
@@ -2049,6 +2054,60 @@ module vvc_alf_tb;
 
       // the case again, from the bank that kept its contents through the reset
       restore_and_run("core_reset: restored: ", 1'b0);
+
+      // a core reset shorter than a core cycle, in mid-picture with RUN set
+      start_stream(origin);
+      push_source(origin);
+      push_case_outputs(origin);
+      beats_at_release(core_edge_time(origin + source_last_edge() + 8));
+      wait_core_edge(origin + 2);
+      reg_write(CTU_SIZE_REG, 32'h2, "core_reset: short pulse: ");
+      reg_write(VIRTUAL_COLUMNS_REG, 32'h0000_0401, "core_reset: short pulse: ");
+      reg_write(VIRTUAL_ROWS_REG, 32'h0000_0802, "core_reset: short pulse: ");
+      middle = expect_count / 2;
+      quiet_edge = origin + longint'(expect_lines[middle][303:272]) + 1;
+
+      // the pulse covers one fabric edge and no core edge, so the slave sees it and F is the next fabric edge
+      pulse_fabric_edge = fabric_edge + 1;
+      while (fabric_edge_time(pulse_fabric_edge) - PULSE_LEAD <= core_edge_time(quiet_edge) ||
+             first_core_edge_after(fabric_edge_time(pulse_fabric_edge) - PULSE_LEAD) !=
+             first_core_edge_after(fabric_edge_time(pulse_fabric_edge) + PULSE_TAIL))
+        pulse_fabric_edge++;
+      pulse_edge = first_core_edge_after(fabric_edge_time(pulse_fabric_edge));
+      if (longint'(expect_lines[middle + 1][303:272]) + origin < pulse_edge + 3)
+        abort("bench: no quiet edge for the short core reset");
+      wait_fabric_edge(pulse_fabric_edge - 1);
+      #(fabric_edge_time(pulse_fabric_edge) - PULSE_LEAD - $realtime);
+      expect_cut(pulse_edge);
+      drive_core_reset(1'b0);
+      #(PULSE_LEAD + PULSE_TAIL);
+      drive_core_reset(1'b1);
+
+      // address phases at F and, after its ERROR, at F+3
+      id_write = ahb_issue(PICTURE_SIZE_REG, 1'b1, 32'h0005_0006);
+      id_read = ahb_issue(PICTURE_SIZE_REG, 1'b0, '0);
+      ahb_wait(id_read);
+      if (!same_moment(transfer_accept_time[tslot(id_write)], fabric_edge_time(pulse_fabric_edge + 1)) ||
+          transfer_accept_time[tslot(id_read)] < fabric_edge_time(pulse_fabric_edge + 3) - 0.01)
+        abort("bench: address phases missed F and F+2 or later after the short pulse");
+      if (!transfer_error[tslot(id_write)])
+        fail("core_reset: short pulse: an address phase at F was served");
+      check_okay(id_read, "core_reset: short pulse: after F+2: ");
+      if (transfer_rdata[tslot(id_read)] !== 32'h0)
+        fail($sformatf("core_reset: short pulse: PICTURE_SIZE reads %h", transfer_rdata[tslot(id_read)]));
+
+      // the rest of the picture and a new one, all ignored without RUN
+      wait_outputs(64);
+      active_bank = 0;
+      note($sformatf("core_reset: short pulse before edge %0d, %0d of %0d outputs before it, none after",
+                     pulse_edge - origin, observed_count, expect_count));
+      reg_expect(STATUS_REG, CORE_RESET, '1, "core_reset: short pulse: ");
+      reg_expect(CONTROL_REG, 32'h0, '1, "core_reset: short pulse: ");
+      reg_expect(ERROR_COUNT_REG, 32'h0, '1, "core_reset: short pulse: ");
+      reg_expect(BANK_REG, bank_value(0, 1'b0, 1'b0), '1, "core_reset: short pulse: ");
+      reg_expect(CTU_SIZE_REG, 32'h0, '1, "core_reset: short pulse: ");
+      reg_expect(VIRTUAL_COLUMNS_REG, 32'h0, '1, "core_reset: short pulse: ");
+      reg_expect(VIRTUAL_ROWS_REG, 32'h0, '1, "core_reset: short pulse: ");
 
       // an address phase at F+1, after a reset that also loses the virtual boundaries
       reg_write(VIRTUAL_COLUMNS_REG, 32'h0000_0401, "core_reset: ");
