@@ -9,60 +9,10 @@ file mkdir $reports
 # clock wires on M5, whose resistance is well under the platform's default estimate
 set_wire_rc -clock -layer M5
 
-# The tree builder puts a clock gate at the root of its own subtree, so a gate of 2,000 flip-flops
-# was clocked about 330 ps ahead of them and its enable, which comes from the input stream, lost as
-# much. Each large gate is cloned for groups of at most 64 sinks, split by location, so that the gates
-# sit near the leaves.
-proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
-  set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
-  set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
-  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$span_x >= $span_y ? 0 : 1}]
-  set keyed [lsort -integer -index 0 [lmap iterm $sinks {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]]
-  set half [expr {[llength $keyed] / 2}]
-  set lower [lmap entry [lrange $keyed 0 [expr {$half - 1}]] {lindex $entry 1}]
-  set upper [lmap entry [lrange $keyed $half end] {lindex $entry 1}]
-  return [concat [split_sinks $lower $limit] [split_sinks $upper $limit]]
-}
-
-set gates [lmap inst [$block getInsts] {
-  expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
-}]
-set clones 0
-foreach gate $gates {
-  set output [[$gate findITerm GCLK] getNet]
-  set sinks [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set groups [split_sinks $sinks 64]
-  foreach group [lrange $groups 1 end] {
-    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$clones"]
-    foreach term {CLK ENA SE} {
-      [$clone findITerm $term] connect [[$gate findITerm $term] getNet]
-    }
-    set net [odb::dbNet_create $block "[$output getName]_clone$clones"]
-    $net setSigType CLOCK
-    [$clone findITerm GCLK] connect $net
-    set x 0
-    set y 0
-    foreach iterm $group {
-      lassign [[$iterm getInst] getLocation] sink_x sink_y
-      set x [expr {$x + $sink_x}]
-      set y [expr {$y + $sink_y}]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    $clone setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-    $clone setPlacementStatus PLACED
-    incr clones
-  }
-}
-puts "[llength $gates] clock gates, $clones clones"
-
-# each gate drives up to 64 sinks, and at the x1 drive their clock pins reached 278 ps of slew at
-# the typical corner in signoff_1, so every gate takes the x4 drive
+# The gates stay whole. Cloned into groups of 64 sinks, they were balanced unevenly by the tree
+# builder, up to 181 ps apart between two clones of the engine gate in cts_3. Every enable now
+# comes from registered state, so a gate at the root of its subtree costs little. Each gate takes
+# the x4 drive into its subtree.
 set db [ord::get_db]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -70,14 +20,6 @@ foreach inst [$block getInsts] {
     $inst swapMaster [$db findMaster [string map {ICGx1_ ICGx4_} [$master getName]]]
   }
 }
-
-# the clones' test enables hang on the scan_en tree, which is buffered again with its case analysis
-# lifted, as in placement; left alone they reached 3.4 ns of slew in route_1
-set scan_controls [get_ports {scan_en scan_mode}]
-estimate_parasitics -placement
-unset_case_analysis $scan_controls
-repair_design
-set_case_analysis 0 $scan_controls
 detailed_placement
 global_connect
 

@@ -56,3 +56,15 @@ The worst endpoints at placement are the classifier's class index
 (``u_classify.class_idx[4]``, -108.7 ps), the first stage of the chroma lane's
 sums (-96.3 ps) and of the luma lanes' (-62.0 ps). 1,154 endpoints miss. The
 placed slack is still about twice the 50 ps wanted before the clock tree.
+
+On the same database the floorplan, scan and SLVT check passed, and
+``signoff run --early`` passed (exceptions, constrained and sdc among its
+five checks). The scan shift simulation failed to compile the written
+netlist::
+
+   build/scan/vvc_alf.v:484315: error: 'scan_enable_tree_1_1082' has already
+   been declared in this scope.
+
+The scan enable tree had given each buffer and its output net one name,
+which a Verilog module cannot hold. The nets are now named with ``_out``
+(f43e302), and the placement has not yet been repeated with that change.

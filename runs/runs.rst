@@ -180,3 +180,21 @@ only indicative.
      - 1,066 edges, overflow 1,267 (estimate, no congestion iterations)
      - not routed
      - 33,947 (design area)
+   * - cts_3
+     - place_9 through the tree stage of 030b288
+     - clock tree, stopped during setup repair
+     - -252.7 (after the tree)
+     - not recorded
+     - -133.7 (fast -81.3), after the tree
+     - not routed
+     - not routed
+     - not recorded
+   * - cts_4
+     - place_8b through the tree stage with the gates whole
+     - clock tree, before repair
+     - -349.0 (after the tree)
+     - not recorded
+     - -164.5 (fast -127.6), after the tree
+     - not routed
+     - not routed
+     - not recorded

@@ -8,33 +8,36 @@ adds the CC-ALF correction, and returns each block on the same link. It is one
 flat block on ASAP7 at 1.0 GHz with 15 SRAM macros, an AHB-Lite slave on a
 400 MHz fabric clock for coefficients and configuration, and full scan.
 
-![routed layout](runs/route_1.png)
+![routed layout of route_1](runs/route_1.png)
 
 ## Targets and results
 
 Figures come from the runs named, recorded in runs/ with their commits. The
-design is not signed off. The first full pass to GDS (route_1) ran on the RTL
-of commit 84df0c2 with the flow scripts of commit 045b5bf, and the whole
-sign-off run (signoff_1) on that database; the RTL of the current commit
-differs from it by the retimed lane sums and ring selects (place_6), and the
-scripts by the fixes that signoff_1 called for.
+design is not signed off. The last full pass to GDS (route_1) and the whole
+sign-off run (signoff_1) were made on the RTL of commit 84df0c2. Since then
+the RTL enables the context and input-register clock gates from registered
+slot state (e1204e7, 4bbb539), and placement repairs setup and builds the
+scan enable tree (030b288, f43e302). The current RTL has been placed
+(place_9) and taken through the clock tree (cts_3, stopped during setup
+repair). The previous RTL's placement went through the tree, its repair and
+a global route (cts_2). Neither has been routed in detail.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 ns | setup WNS -779 ps routed and extracted (fast corner -301 ps); -175 ps at placement on the current RTL | route_1, place_7 |
-| hold, every corner | met | WNS -123 ps slow, -122 ps fast | route_1 |
-| throughput | one block per 8 cycles | 8.000 cycles per block in steady state | bench, run `workload` |
-| latency without stalls | at most 28 cycles | 28, and 44 including waits | bench, run `workload` |
-| bench | bit-exact and cycle-exact | 12 of 12 runs pass | bench on 24c9989 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | mutants on 24c9989 |
-| coverage | 90% of lines and branches | passes | coverage on 24c9989 |
-| cells | about 50,000 planned | 116,524 placed, 128,302 routed (hold buffers and cloned clock gates added) | route_1 |
-| utilization at start | 53% | 53.0% | route_1 |
-| outline | about 2:1, long side west to east | core 346.8 x 173.3 um, aspect 2.00 | route_1 |
-| SLVT share | at most 25% of cells | 14.2% | route_1 |
-| clock trees (plan's budget) | insertion at most 600 ps, skew at most 100 ps at SS | core_clk 746.5 ps and 263.0 ps, fabric_clk 449.5 ps and 164.9 ps | route_1, `scripts/clock_report.tcl` |
+| core clock at SS, 0.63 V, 100 C | 1.0 ns | setup WNS -108.7 ps at placement and -252.7 ps after the tree, before repair, on the current RTL; -250.6 ps after the tree and repair on e1204e7; -779 ps routed and extracted on route_1 | place_9, cts_3, cts_2, route_1 |
+| hold, every corner | met | +27.9 ps slow and +8.5 ps fast after the tree and repair, with placement parasitics; -123 ps slow and -122 ps fast routed on route_1 | cts_2, route_1 |
+| throughput | one block per 8 cycles | 8.000 cycles per block in steady state | bench, run `workload`, f43e302 |
+| latency without stalls | at most 28 cycles | 28, and 44 including waits | bench, run `workload`, f43e302 |
+| bench | bit-exact and cycle-exact | 12 of 12 runs pass | bench on f43e302 |
+| mutants | 85% of all, 70% of control | 26 of 30 (86.7%), 16 of 20 (80%) | mutants on f43e302 (bench_2) |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | coverage on f43e302 (bench_2) |
+| cells | about 50,000 planned | 119,919 placed on the current RTL; 128,302 routed on route_1 | place_9, route_1 |
+| utilization at start | 53% | 53.0% | place_9 |
+| outline | about 2:1, long side west to east | core 350.8 x 175.5 um, aspect 2.00 | place_9 |
+| SLVT share | at most 25% of cells | 15.8% placed; 14.2% routed on route_1 | place_9, route_1 |
+| clock trees (plan's budget) | insertion at most 600 ps over every sink, skew at most 100 ps over the registers, at SS | core_clk 617.6 ps and 215.8 ps, fabric_clk 313.8 ps and 34.9 ps, with placement parasitics | cts_2, `scripts/clock_report.tcl` |
 | static IR drop | at most 3% per rail | 1.90% on VDD, 1.88% on VSS at 125.8 mW (supplies fed over their M9 pins; SRAM power from the specification's figures, an estimate) | signoff_1 |
-| routing | signals M1 to M7, power M8 and M9, no violation | 2,137 overflowed edges in global routing, 23,901 router violations after two detailed-route iterations | route_1 |
+| routing | signals M1 to M7, power M8 and M9, no violation | 1,066 congested edges on the current RTL in a global route without congestion iterations; 1,107 overflowed edges after five congestion iterations on e1204e7; 23,901 router violations after two detailed-route iterations on route_1 | place_9, cts_2, route_1 |
 
 ## Status
 
@@ -46,60 +49,51 @@ Closed:
 - Full RTL at size with two luma lanes, picture-level virtual boundaries, the
   run control and the refusal of coefficient writes to a bank in use. The
   top-level bench passes all twelve runs under `signoff run --only
-  lock,design,bench`. Coverage passes, and the mutant check passes with seven
-  survivors, listed in runs/bench_1.rst as weaknesses of the bench.
+  lock,design,bench`, among them a sweep of swap requests across the serving
+  edge of a picture start and a core reset shorter than a core cycle.
+  Coverage and mutants pass, with the survivors listed in runs/bench_2.rst.
 - The four-state reset check (`scripts/fourstate.sh`) finds no unknown control
   output after reset, and fails when no reset is applied.
 - Constraints for the `func` and `shift` modes, ORFS synthesis at the slow
   corner without the withdrawn 256x256 macro, and the team's floorplan, power
   grid, placement, clock tree, routing and finishing stages, with eight scan
-  chains. `signoff run --early` on the placed database passes, and
-  `scripts/check_floorplan.tcl` holds the placed and the routed database to the
-  floorplan, scan and SLVT targets. The crossings check passes on the placed
-  database.
+  chains. `signoff run --early` on the placed database of place_9 passes, and
+  `scripts/check_floorplan.tcl` holds it to the floorplan, scan and SLVT
+  targets.
 
 Open (also in signoff/pending):
-- Timing is far from closed. Routed and extracted, route_1 misses setup by
-  779 ps at the slow corner (TNS -1,445 ns) and hold by 123 ps. The worst
-  setup paths run from the input stream into the ring's clock-gate enables:
-  the enable is formed from `in_valid` in the cycle that takes the beat,
-  while the tree clocks the gates about 300 ps ahead of the registers, and
-  cloning the gates did not move them down the tree. The RTL must enable
-  those gates from registered state and let `in_valid` act on the data
-  enables. The classifier's first stage and the window registers that feed
-  it and the lanes are the next group (place_6, place_7), and the spread of
-  timing-driven placement between runs of one RTL reaches 150 ps.
-- Routing is not clean: 2,137 overflowed edges on the horizontal layers
-  remain at the south edge of the macro row and around the stripe buffers,
-  and the detailed route was stopped after two iterations with 23,901
-  violations, so that the whole sign-off could run on a routed database.
-- The clock trees miss the plan's budget (skew 263 ps and insertion 747 ps on
-  `core_clk`).
-- The design is about 2.3 times the planned 50,000 cells.
-- The whole `signoff run`, made once on route_1 in both modes and at every
-  corner (signoff_1), ends SIGNOFF FAIL: 21 checks pass (among them bench,
-  equivalence, RTL against netlist, gate simulation, crossings, mutants,
-  coverage, grid, power and IR drop), and structure, routing, DRC, the layout
-  trace, slack, clocks and electrical fail. runs/signoff.csv holds its
-  figures and signoff/pending every miss.
-- The scan shift simulation passes on the routed netlist (all eight chains),
-  and the hand-off views of route_1 were written (abstract LEF, a timing
-  model for each corner, netlist, SPEF, GDS, SDC), but `make signoff` has not
-  yet been run as one command from a clean checkout.
-- The sign-off misses of route_1 and their causes: setup (-779 ps at SS)
-  and hold (-123 ps, 112 to 546 endpoints, mostly scan inputs); slew at the
-  cloned clock gates' SE pins (3.4 ns), because the tree stage cloned the
-  gates after `scan_en` had been buffered (the stage now rebuffers it);
-  setup and removal from `core_rst_n` in shift mode (the shift SDC now holds
-  the reset released); port skew and clock slew from the tree; DRC and the
-  layout trace (1,436 shorts), from the router's violations. The unread
-  `ahb_htrans[0]` that failed the structure check now stands under
-  `[[allow]]`. These fixes have not yet been through a run.
-- RTL freeze is not declared: the clock-gate enables need an RTL change.
-- The bench has no check of a swap request served at the very edge that
-  accepts a picture start; a directed simulation of the RTL found and fixed
-  a race there (the bank reported as swapped while that picture read the old
-  one).
+- Timing is not closed. At placement the current RTL misses setup by
+  108.7 ps (place_9), against the 50 ps wanted before the clock tree. The
+  worst endpoints are the classifier's class index and the first stage of
+  the chroma and luma lanes' sums. The clock gates' enables no longer lead
+  the list. After the tree the class index misses by 252.7 ps (cts_3), and
+  181 ps of that is skew between two clones of the engine's clock gate,
+  which the tree builder balanced unevenly. The tree stage now leaves the
+  gates whole, since every gate enable comes from registered state; that has
+  not yet been through a whole tree stage.
+- Routing has not been repeated on the current RTL. The global route of
+  place_9 without congestion iterations overflows on 1,066 edges (5,189 in
+  place_7), most of it over the macro row between x = 160 and 200 um, where
+  only M6 runs east to west. route_1's detailed route, on the older RTL,
+  stopped after two iterations with 23,901 violations.
+- The clock trees miss the plan's budget (cts_2: core_clk insertion
+  617.6 ps and skew 215.8 ps). The SRAM clock pins now lead the registers
+  by design, which cut the hold cells from 8,544 to 5,114.
+- The design is about 2.4 times the planned 50,000 cells.
+- The whole `signoff run` was made once, on route_1 (signoff_1), and ended
+  SIGNOFF FAIL with 21 checks passing; runs/signoff.csv holds its figures
+  and signoff/pending every miss. Its fixes (scan enable slew at the cloned
+  gates, the reset in shift mode, clock-gate drive, the unread
+  `ahb_htrans[0]`) have not yet been through a whole run.
+- The scan shift simulation of place_9's netlist failed to compile: the scan
+  enable tree gave a buffer and its net one name. The placement script now
+  names them apart (f43e302), which has not yet been run. On route_1 the
+  scan shift passed through all eight chains.
+- RTL freeze is not declared. The classifier's class index and the lanes'
+  first sum stage may still need an RTL change once placement settles.
+- `make signoff` has not been run as one command from a clean checkout.
+- CI took about an hour at its last landing, three times the 20-minute aim,
+  most of it in placement, and placement now also repairs setup.
 
 ## Use
 
@@ -114,6 +108,7 @@ Open (also in signoff/pending):
 | `make signoff` | every result from a clean checkout to GDS and views, then the own checks (clock budget, floorplan and scan on the routed database, scan shift, four-state) and the whole `signoff run` with `--record` |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make scan-shift` | the scan shift simulation on the placed netlist |
+| `CHECK_ODB=build/flow/4_place.odb FLOW_BUILD=build/flow FLOW_THREADS=4 openroad -exit -no_init -threads 4 scripts/congestion_map.tcl` | global route of a database without congestion iterations, with its overflow by 20 um tile |
 
 The design is flat, so the flat timing across a hierarchy that the
 requirements ask of a partitioned design does not apply.
