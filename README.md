@@ -35,7 +35,7 @@ a global route (cts_2). Neither has been routed in detail.
 | utilization at start | 53% | 53.0% | place_9 |
 | outline | about 2:1, long side west to east | core 350.8 x 175.5 um, aspect 2.00 | place_9 |
 | SLVT share | at most 25% of cells | 15.8% placed; 14.2% routed on route_1 | place_9, route_1 |
-| clock trees (plan's budget) | insertion at most 600 ps over every sink, skew at most 100 ps over the registers, at SS | core_clk 617.6 ps and 215.8 ps, fabric_clk 313.8 ps and 34.9 ps, with placement parasitics | cts_2, `scripts/clock_report.tcl` |
+| clock trees (plan's budget) | insertion at most 600 ps over every sink, skew at most 100 ps over the registers, at SS | core_clk 644.4 ps and 154.4 ps with the gates whole, before repair; 617.6 ps and 215.8 ps with cloned gates, after repair; fabric_clk 315.0 ps and 35.1 ps; all with placement parasitics | cts_4, cts_2, `scripts/clock_report.tcl` |
 | static IR drop | at most 3% per rail | 1.90% on VDD, 1.88% on VSS at 125.8 mW (supplies fed over their M9 pins; SRAM power from the specification's figures, an estimate) | signoff_1 |
 | routing | signals M1 to M7, power M8 and M9, no violation | 1,066 congested edges on the current RTL in a global route without congestion iterations; 1,107 overflowed edges after five congestion iterations on e1204e7; 23,901 router violations after two detailed-route iterations on route_1 | place_9, cts_2, route_1 |
 
@@ -69,16 +69,18 @@ Open (also in signoff/pending):
   the list. After the tree the class index misses by 252.7 ps (cts_3), and
   181 ps of that is skew between two clones of the engine's clock gate,
   which the tree builder balanced unevenly. The tree stage now leaves the
-  gates whole, since every gate enable comes from registered state; that has
-  not yet been through a whole tree stage.
+  gates whole, since every gate enable comes from registered state, which
+  took 61 ps off the worst path after the tree on the previous RTL's
+  placement (cts_4); no tree stage with whole gates has finished its repair.
 - Routing has not been repeated on the current RTL. The global route of
   place_9 without congestion iterations overflows on 1,066 edges (5,189 in
   place_7), most of it over the macro row between x = 160 and 200 um, where
   only M6 runs east to west. route_1's detailed route, on the older RTL,
   stopped after two iterations with 23,901 violations.
-- The clock trees miss the plan's budget (cts_2: core_clk insertion
-  617.6 ps and skew 215.8 ps). The SRAM clock pins now lead the registers
-  by design, which cut the hold cells from 8,544 to 5,114.
+- The clock trees miss the plan's budget (cts_4: core_clk insertion
+  644.4 ps and register skew 154.4 ps, with the gates whole). The SRAM clock
+  pins now lead the registers by design, which cut the hold cells from
+  8,544 to 5,114 (cts_2).
 - The design is about 2.4 times the planned 50,000 cells.
 - The whole `signoff run` was made once, on route_1 (signoff_1), and ended
   SIGNOFF FAIL with 21 checks passing; runs/signoff.csv holds its figures
