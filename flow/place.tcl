@@ -251,10 +251,11 @@ set buffer_corner [odb::dbBlockage_create $block [$core xMin] [$core yMin] [expr
 $buffer_corner setMaxDensity 40
 
 # global placement; a density of 0.50 spread the logic and raised both the overflow and the TNS.
-# One timing-driven pass: the placer's second, at an overflow of 0.2, spent over 40 minutes in its
-# repair_design on the scan enable net. That net now has its tree before placement, and the second
-# pass has not been tried again.
-global_placement -timing_driven -routability_driven -density 0.60 -timing_driven_net_reweight_overflow {64}
+# The worst paths at placement start at registers far from their loads (window to classifier,
+# coefficients to the chroma lane), so a second timing-driven pass reweights the nets late, where
+# the positions are near their final ones. It became possible once the scan enable net got its tree
+# before placement: before, the placer's repair_design spent over 40 minutes on that net.
+global_placement -timing_driven -routability_driven -density 0.60 -timing_driven_net_reweight_overflow {64 29}
 
 # the partial blockages only guide global placement
 odb::dbBlockage_destroy $macro_band

@@ -17,8 +17,10 @@ module alf_chroma_lane (
   logic       filter_valid;
   logic [9:0] filtered;
 
+  // the clipping indices of both components come from the coefficient registers, far from the lane
   alf_filter_sum #(
-    .TAPS (6)
+    .TAPS       (6),
+    .LATE_INDEX (1'b1)
   ) u_sum (
     .clk       (clk),
     .rst_n     (rst_n),

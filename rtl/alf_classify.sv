@@ -334,9 +334,22 @@ module alf_classify (
     endcase
   end
 
+  // The class is chosen after the register, because the register then sits beside the product
+  // comparison and the wire to the coefficient address goes into the next cycle.
+  logic       stage3_diagonal_main;
+  logic [4:0] stage3_hv_class;
+  logic [4:0] stage3_d_class;
+
+  always_ff @(posedge clk) begin
+    stage3_diagonal_main <= diagonal_main;
+    stage3_hv_class <= hv_class;
+    stage3_d_class <= d_class;
+  end
+
+  assign class_idx = stage3_diagonal_main ? stage3_d_class : stage3_hv_class;
+
   // transposeTable[2 * dir1 + (dir2 >> 1)] depends on the two comparisons alone
   always_ff @(posedge clk) begin
-    class_idx <= diagonal_main ? d_class : hv_class;
     transpose <= {~stage2_diagonal0_wins, ~stage2_vertical_wins};
   end
 

@@ -1,5 +1,6 @@
 module alf_filter_sum #(
-  parameter int TAPS = 12
+  parameter int TAPS       = 12,
+  parameter bit LATE_INDEX = 1'b0
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -49,6 +50,27 @@ module alf_filter_sum #(
     return value - $signed({2'b00, centre});
   endfunction
 
+  // The same clipping with every bound compared first, for a clipping index that arrives late.
+  function automatic logic signed [11:0] late_clipped_difference(logic [9:0] sample, logic [9:0] centre, logic [1:0] index,
+                                                                logic [3:0][11:0] upper, logic [3:0][11:0] lower);
+    logic signed [11:0] value;
+    logic [3:0]         above;
+    logic [3:0]         below;
+    value = $signed({2'b00, sample});
+    above[0] = 1'b0;
+    below[0] = 1'b0;
+    for (int k = 1; k < 4; k++) begin
+      above[k] = value > $signed(upper[k]);
+      below[k] = value < $signed(lower[k]);
+    end
+    if (above[index]) begin
+      return LIMIT[index];
+    end else if (below[index]) begin
+      return -LIMIT[index];
+    end
+    return value - $signed({2'b00, centre});
+  endfunction
+
   // clipped pair sums
   logic signed [3:0][11:0]     upper;
   logic signed [3:0][11:0]     lower;
@@ -67,17 +89,23 @@ module alf_filter_sum #(
   for (genvar tap = 0; tap < TAPS; tap++) begin : pair
     logic signed [11:0] clipped_a;
     logic signed [11:0] clipped_b;
-    logic signed [11:0] tap_upper;
-    logic signed [11:0] tap_lower;
     logic [7:0]         tap_coef;
     logic [DIGITS-1:0]  one;
     logic [DIGITS-1:0]  two;
     logic [DIGITS-1:0]  negative;
 
-    assign tap_upper = upper[clip_idx[tap]];
-    assign tap_lower = lower[clip_idx[tap]];
-    assign clipped_a = clipped_difference(pair_a[tap], center, clip_idx[tap], tap_upper, tap_lower);
-    assign clipped_b = clipped_difference(pair_b[tap], center, clip_idx[tap], tap_upper, tap_lower);
+    if (LATE_INDEX) begin : late
+      assign clipped_a = late_clipped_difference(pair_a[tap], center, clip_idx[tap], upper, lower);
+      assign clipped_b = late_clipped_difference(pair_b[tap], center, clip_idx[tap], upper, lower);
+    end else begin : early
+      logic signed [11:0] tap_upper;
+      logic signed [11:0] tap_lower;
+
+      assign tap_upper = upper[clip_idx[tap]];
+      assign tap_lower = lower[clip_idx[tap]];
+      assign clipped_a = clipped_difference(pair_a[tap], center, clip_idx[tap], tap_upper, tap_lower);
+      assign clipped_b = clipped_difference(pair_b[tap], center, clip_idx[tap], tap_upper, tap_lower);
+    end
 
     // a disabled filter gets zero coefficients, which return the centre sample
     assign tap_coef = enable ? coef[tap] : 8'd0;
