@@ -272,6 +272,63 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 200
 detailed_placement
+
+# The placer puts a register between the logic that feeds it and its loads. Where the loads are far
+# and have slack, the critical wire ends up on the D side: in place_11 the classifier's last stage
+# drove a register 273 um away, next to the coefficient address select. Each register that still
+# misses by more than 20 ps and lies over 15 um from the gate that makes its D value moves onto
+# that gate, the buffers between them go, and repair runs again on the far side.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+estimate_parasitics -placement
+set pulled 0
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 500 -endpoint_path_count 1 -slack_max -20] {
+  set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+  if {$iterm eq "NULL" || [[$iterm getMTerm] getName] ne "D"} {
+    continue
+  }
+  set flop [$iterm getInst]
+  if {![string match SDFH* [[$flop getMaster] getName]]} {
+    continue
+  }
+  set buffers {}
+  set driver [net_driver [$iterm getNet]]
+  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]
+         && [llength [[$driver getNet] getITerms]] == 2} {
+    lappend buffers [[$driver getInst] getName]
+    set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
+  }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] gate_x gate_y
+  lassign [$flop getLocation] flop_x flop_y
+  set distance [expr {(abs($gate_x - $flop_x) + abs($gate_y - $flop_y)) / double($dbu)}]
+  if {$distance > 15} {
+    puts [format "%s: %.1f um from %s, %d buffers, slack %.1f ps" [$flop getName] $distance \
+      [[$driver getInst] getName] [llength $buffers] [get_property $path slack]]
+    $flop setLocation $gate_x $gate_y
+    # remove_buffers with no argument would take every buffer out
+    if {[llength $buffers] > 0} {
+      remove_buffers {*}$buffers
+    }
+    incr pulled
+  }
+}
+puts "registers moved onto their D driver: $pulled"
+if {$pulled > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 200
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 

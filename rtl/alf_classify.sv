@@ -26,9 +26,21 @@ module alf_classify (
 
   // |2 * middle - first - second| as a sign and the magnitude in ones' complement, so that the
   // true magnitude is the returned value plus the sign
+  // 2 * middle - first - second is formed as 2 * middle + 1 + ~first + ~second + 1 in one 3:2 row
+  // and one carry-propagate addition, with the two ones in the free lowest bits of the rows.
   function automatic logic [11:0] laplacian(logic [9:0] middle, logic [9:0] first, logic [9:0] second);
+    logic [11:0] doubled;
+    logic [11:0] first_inverted;
+    logic [11:0] second_inverted;
+    logic [11:0] row_sum;
+    logic [11:0] row_carry;
     logic [11:0] difference;
-    difference = {1'b0, middle, 1'b0} - {2'b00, first} - {2'b00, second};
+    doubled = {1'b0, middle, 1'b1};
+    first_inverted = ~{2'b00, first};
+    second_inverted = ~{2'b00, second};
+    row_sum = doubled ^ first_inverted ^ second_inverted;
+    row_carry = (doubled & first_inverted) | (doubled & second_inverted) | (first_inverted & second_inverted);
+    difference = row_sum + {row_carry[10:0], 1'b1};
     return {difference[11], difference[10:0] ^ {11{difference[11]}}};
   endfunction
 
