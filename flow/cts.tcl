@@ -3,6 +3,7 @@ open_stage $::env(FLOW_BUILD)/4_place.odb
 set_dont_use $::env(FLOW_DONT_USE)
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports
 
@@ -31,9 +32,12 @@ foreach inst [$block getInsts] {
 }
 set tree_buffers [lmap drive {4 8 12} {string cat BUFx $drive _ASAP7_75t_ $flop_vt}]
 
-# root nets keep the default rule: the tree's double-spacing rule can stop repair_timing (ODB-0445)
+# Root nets keep the default rule: the tree's double-spacing rule can stop repair_timing (ODB-0445).
+# The builder's own clusters reached 50 um across, and leaf buffers then spread the arrivals inside
+# one gate's subtree by up to 108 ps; clusters of 20 um and 12 sinks halved that spread.
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_$flop_vt \
-  -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -sink_clustering_max_diameter 20 -sink_clustering_size 12 \
+  -repair_clock_nets -apply_ndr none
 write_db $::env(FLOW_BUILD)/5_tree.odb
 
 # port budgets now count from the tree's mean arrival at the registers
@@ -47,6 +51,112 @@ file delete $summary
 timing_summary "after the tree" $summary
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
+
+# The builder balances the gated subtrees against each other only coarsely: their mean arrivals
+# at the slow corner lay 110 ps apart. Each subtree whose registers' mean arrival is more than 15 ps
+# ahead of the latest one gets buffers ahead of its gate, one a round.
+proc clock_sinks {net} {
+  set sinks {}
+  if {$net eq "NULL"} {
+    return $sinks
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUFx* [[$inst getMaster] getName]]} {
+      lappend sinks {*}[clock_sinks [[$inst findITerm Y] getNet]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {sinks} {
+  set arrivals {}
+  foreach iterm $sinks {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    lappend arrivals [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+  }
+  if {[llength $arrivals] == 0} {
+    return {}
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc delay_clock_pin {iterm master name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set out [odb::dbNet_create $block ${name}_out]
+  $out setSigType CLOCK
+  [$buffer findITerm A] connect [$iterm getNet]
+  [$buffer findITerm Y] connect $out
+  $iterm disconnect
+  $iterm connect $out
+  lassign [[$iterm getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# branches: every core_clk gate, and every root load whose subtree has no gate
+set branches {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]
+      && "core_clk" in [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] {get_name $clock}]} {
+    lappend branches [$inst findITerm CLK] [clock_sinks [[$inst findITerm GCLK] getNet]]
+  }
+}
+foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {![string match BUFx* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sinks [clock_sinks [[$inst findITerm Y] getNet]]
+  if {[llength [lmap sink $sinks {expr {[string match ICG* [[[$sink getInst] getMaster] getName]] ? 1 : [continue]}}]] == 0} {
+    lappend branches $iterm $sinks
+  }
+}
+
+set balance_buffer [$db findMaster BUFx4_ASAP7_75t_$flop_vt]
+set balance_count 0
+for {set round 0} {$round < 12} {incr round} {
+  set means {}
+  foreach {pin sinks} $branches {
+    set mean [mean_arrival $sinks]
+    if {$mean ne {}} {
+      lappend means $pin $mean
+    }
+  }
+  if {$round == 0} {
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+  }
+  set delayed 0
+  foreach {pin mean} $means {
+    if {$target - $mean > 15.0} {
+      delay_clock_pin $pin $balance_buffer clock_balance_[incr balance_count]
+      incr delayed
+    }
+  }
+  if {$delayed == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+append_report $summary {
+  puts [format "clock gate branches: %d balance buffers towards %.1f ps" $balance_count $target]
+  foreach {pin sinks} $branches {
+    set mean [mean_arrival $sinks]
+    if {$mean ne {}} {
+      puts [format "  %7.1f ps %s" $mean [[$pin getInst] getName]]
+    }
+  }
+}
+timing_summary "after balancing" $summary
 
 # worst slew at the register and macro clock pins
 set clock_pins [lsort -real -decreasing -index 0 [lmap pin [all_registers -clock_pins] {
@@ -109,8 +219,20 @@ foreach master $macro_masters {
         break
       }
       set buffer [[lindex $drivers 0] getInst]
+      # A move that needs a long wire is not taken. In cts_5 a stripe buffer's read clock hung on a
+      # driver 100 um away: 275 ps of wire, a 625 ps slew and a 118 ps hold miss at the fast corner.
+      set upper [[$buffer findITerm A] getNet]
+      set upper_drivers [lmap driver [$upper getITerms] {expr {[$driver isOutputSignal] ? $driver : [continue]}}]
+      if {[llength $upper_drivers] != 1} {
+        break
+      }
+      lassign [[lindex $upper_drivers 0] getAvgXY] found driver_x driver_y
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) > 40 * $dbu} {
+        break
+      }
       $iterm disconnect
-      $iterm connect [[$buffer findITerm A] getNet]
+      $iterm connect $upper
       # a leaf buffer left without loads goes
       if {[llength [$net getITerms]] == 1} {
         odb::dbInst_destroy $buffer
