@@ -129,12 +129,17 @@ module DFFASRHQNx1_ASAP7_75t_$vt (output reg QN, input D, RESETN, SETN, CLK);
     else if (!SETN) QN <= 1'b0;
     else QN <= ~D;
 endmodule
-module ICGx1_ASAP7_75t_$vt (output GCLK, input ENA, SE, CLK);
+EOF
+  # clock gates of every drive that the tree stage can choose
+  for drive in 1 2 3 4 5; do
+    cat >> $cells <<EOF
+module ICGx${drive}_ASAP7_75t_$vt (output GCLK, input ENA, SE, CLK);
   reg open;
   always @* if (!CLK) open = ENA | SE;
   assign GCLK = CLK & open;
 endmodule
 EOF
+  done
 done
 
 read -r -a lens <<< "$(sort -n $out/chains.txt | awk '{printf "+len%d=%d +inv%d=%d ", $1, $2, $1, $3}')"
