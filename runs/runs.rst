@@ -198,3 +198,84 @@ only indicative.
      - not routed
      - not routed
      - not recorded
+   * - place_10
+     - uncommitted variant of 7d756f5 (luma lane registers kept apart)
+     - detailed placement
+     - -178
+     - -164.1
+     - -1.2
+     - not estimated
+     - not routed
+     - 34,363 (design area)
+   * - place_11
+     - 7d756f5
+     - detailed placement
+     - -82
+     - -0.6
+     - -10.9
+     - not estimated
+     - not routed
+     - 34,070 (design area)
+   * - cts_5
+     - place_9 through the tree and global route stages of 9b0fedf
+     - clock tree and repair
+     - -185.6
+     - -143.5
+     - +27.8 (fast -103.1)
+     - not routed
+     - not routed
+     - 35,573 (design area)
+   * - cts_5
+     - same
+     - global route (5 congestion iterations)
+     - -274.1 (estimate)
+     - -350.0
+     - -2.9 (fast -29.9)
+     - 46 edges, overflow 49
+     - not routed
+     - 35,573 (design area)
+   * - cts_6
+     - place_9, tree only, script outside the repository
+     - clock tree, balanced, before repair
+     - -186.7 (after the tree)
+     - -211.1
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
+   * - place_13
+     - e339747
+     - detailed placement
+     - -3.1
+     - -0.006
+     - -11.5
+     - not estimated
+     - not routed
+     - 34,146 (design area)
+   * - cts_7
+     - place_11 through the tree stage of 33eba14
+     - clock tree, balanced, stopped during setup repair
+     - -195.0 (after balancing)
+     - -100.8
+     - -70.2 (fast -66.4), after balancing
+     - not routed
+     - not routed
+     - 34,420 (design area)
+   * - route_2
+     - place_9 and cts_5, scripts of 9b0fedf
+     - detailed route, fill, extraction, GDS and views
+     - -343.9
+     - -597.4
+     - +8.2 (fast -26.3)
+     - 46 edges (global route)
+     - 0 router violations
+     - 35,573 (design area)
+   * - cts_8
+     - place_13 through the tree stage of 33eba14
+     - clock tree, balanced, stopped during setup repair
+     - -200.4 (after balancing)
+     - -112.8
+     - -78.0 (fast -63.1), after balancing
+     - not routed
+     - not routed
+     - 34,493 (design area)
