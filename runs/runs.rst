@@ -279,3 +279,12 @@ only indicative.
      - not routed
      - not routed
      - 34,493 (design area)
+   * - signoff_2
+     - 4bbb539 RTL, route_2, configuration of dee0cd1
+     - whole sign-off run on route_2
+     - -343.9 (SS), -90.8 (TT), -10.1 (FF)
+     - -597.5 (SS)
+     - +8.2 (SS), -12.4 (TT), -26.3 (FF); shift -38.3 (SS)
+     - 46 (global route)
+     - 0 router violations, 0 DRC beyond stock rules, 0 shorts and opens
+     - 133,897 cells, die 63,595 um2

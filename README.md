@@ -8,36 +8,37 @@ adds the CC-ALF correction, and returns each block on the same link. It is one
 flat block on ASAP7 at 1.0 GHz with 15 SRAM macros, an AHB-Lite slave on a
 400 MHz fabric clock for coefficients and configuration, and full scan.
 
-![routed layout of route_1](runs/route_1.png)
+![routed layout of route_2](runs/route_2.png)
 
 ## Targets and results
 
 Figures come from the runs named, recorded in runs/ with their commits. The
-design is not signed off. The last full pass to GDS (route_1) and the whole
-sign-off run (signoff_1) were made on the RTL of commit 84df0c2. Since then
-the RTL enables the context and input-register clock gates from registered
-slot state (e1204e7, 4bbb539), and placement repairs setup and builds the
-scan enable tree (030b288, f43e302). The current RTL has been placed
-(place_9) and taken through the clock tree (cts_3, stopped during setup
-repair). The previous RTL's placement went through the tree, its repair and
-a global route (cts_2). Neither has been routed in detail.
+design is not signed off. The current RTL (commit e339747) has been placed
+(place_13) and taken through the clock tree (cts_8, stopped in setup
+repair). The last full pass to GDS (route_2) and the whole sign-off run
+(signoff_2) were made on the RTL of commit 4bbb539 with the scripts of
+9b0fedf. Since then the classifier selects the class after its register and
+forms its Laplacians in one addition, the chroma lane's clipping index
+selects among compared bounds (7d756f5, e339747), placement moves late
+registers onto their drivers, and the tree stage balances the gate subtrees
+(33eba14).
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 ns | setup WNS -108.7 ps at placement and -252.7 ps after the tree, before repair, on the current RTL; -250.6 ps after the tree and repair on e1204e7; -779 ps routed and extracted on route_1 | place_9, cts_3, cts_2, route_1 |
-| hold, every corner | met | +27.9 ps slow and +8.5 ps fast after the tree and repair, with placement parasitics; -123 ps slow and -122 ps fast routed on route_1 | cts_2, route_1 |
-| throughput | one block per 8 cycles | 8.000 cycles per block in steady state | bench, run `workload`, f43e302 |
-| latency without stalls | at most 28 cycles | 28, and 44 including waits | bench, run `workload`, f43e302 |
-| bench | bit-exact and cycle-exact | 12 of 12 runs pass | bench on f43e302 |
-| mutants | 85% of all, 70% of control | 26 of 30 (86.7%), 16 of 20 (80%) | mutants on f43e302 (bench_2) |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | coverage on f43e302 (bench_2) |
-| cells | about 50,000 planned | 119,919 placed on the current RTL; 128,302 routed on route_1 | place_9, route_1 |
-| utilization at start | 53% | 53.0% | place_9 |
-| outline | about 2:1, long side west to east | core 350.8 x 175.5 um, aspect 2.00 | place_9 |
-| SLVT share | at most 25% of cells | 15.8% placed; 14.2% routed on route_1 | place_9, route_1 |
-| clock trees (plan's budget) | insertion at most 600 ps over every sink, skew at most 100 ps over the registers, at SS | core_clk 644.4 ps and 154.4 ps with the gates whole, before repair; 617.6 ps and 215.8 ps with cloned gates, after repair; fabric_clk 315.0 ps and 35.1 ps; all with placement parasitics | cts_4, cts_2, `scripts/clock_report.tcl` |
-| static IR drop | at most 3% per rail | 1.90% on VDD, 1.88% on VSS at 125.8 mW (supplies fed over their M9 pins; SRAM power from the specification's figures, an estimate) | signoff_1 |
-| routing | signals M1 to M7, power M8 and M9, no violation | 1,066 congested edges on the current RTL in a global route without congestion iterations; 1,107 overflowed edges after five congestion iterations on e1204e7; 23,901 router violations after two detailed-route iterations on route_1 | place_9, cts_2, route_1 |
+| core clock at SS, 0.63 V, 100 C | 1.0 ns | setup WNS -3.1 ps at placement on the current RTL, -200.4 ps after its tree and balancing, before repair; -343.9 ps routed and extracted on 4bbb539 | place_13, cts_8, route_2 and signoff_2 |
+| hold, every corner | met | routed on 4bbb539: func met at SS, -12.4 ps at TT, -26.3 ps at FF; shift -38.3 ps at SS, -32.0 ps at TT, -27.0 ps at FF | signoff_2 |
+| throughput | one block per 8 cycles | 8.000 cycles per block in steady state | bench, run `workload`, e339747 |
+| latency without stalls | at most 28 cycles | 28, and 44 including waits | bench, run `workload`, e339747 |
+| bench | bit-exact and cycle-exact | 12 of 12 runs pass | bench on e339747 |
+| mutants | 85% of all, 70% of control | 26 of 30 (86.7%), 16 of 20 (80%) | mutants on e339747 |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | coverage on e339747 |
+| cells | about 50,000 planned | 121,863 placed on the current RTL | place_13 |
+| utilization at start | 53% | 53.0% | place_13 |
+| outline | about 2:1, long side west to east | core 350.1 x 175.0 um, aspect 2.00 | place_13 |
+| SLVT share | at most 25% of cells | 14.2% placed | place_13 |
+| clock trees (plan's budget) | insertion at most 600 ps over every sink, skew at most 100 ps over the registers, at SS | routed on 4bbb539: core_clk 777.7 ps and 203.4 ps, fabric_clk 267.7 ps and 13.3 ps; the current tree stage brings the gate subtrees' means within 23 ps of each other (cts_8) | route_2 (`scripts/clock_report.tcl`), cts_8 |
+| static IR drop | at most 3% per rail | 1.90% on VDD, 1.85% on VSS at 120.1 mW on the workload at TT (supplies fed over their M9 pins; SRAM power from the specification's figures, an estimate) | signoff_2 |
+| routing | signals M1 to M7, power M8 and M9, no violation | 46 overflowed edges after global route, 0 router violations after seven detailed-route iterations | route_2 |
 
 ## Status
 
@@ -46,56 +47,50 @@ Closed:
   design review table with both reviews (`doc/`), the reference model
   (`model/`) and the bench cases (`tests/cases/`, written by
   `tests/gen_cases.py`).
-- Full RTL at size with two luma lanes, picture-level virtual boundaries, the
-  run control and the refusal of coefficient writes to a bank in use. The
-  top-level bench passes all twelve runs under `signoff run --only
-  lock,design,bench`, among them a sweep of swap requests across the serving
-  edge of a picture start and a core reset shorter than a core cycle.
-  Coverage and mutants pass, with the survivors listed in runs/bench_2.rst.
+- Full RTL at size with two luma lanes. The top-level bench passes all
+  twelve runs under `signoff run --only lock,design,bench`. Coverage and
+  mutants pass in CI; the four survivors over all modules and four in
+  control logic are listed in runs/bench_2.rst and runs/bench_3.rst.
+- Placed timing: the current RTL misses setup by 3.1 ps at placement on
+  three endpoints (place_13), within the 50 ps wanted before the clock tree.
 - The four-state reset check (`scripts/fourstate.sh`) finds no unknown control
   output after reset, and fails when no reset is applied.
 - Constraints for the `func` and `shift` modes, ORFS synthesis at the slow
   corner without the withdrawn 256x256 macro, and the team's floorplan, power
   grid, placement, clock tree, routing and finishing stages, with eight scan
-  chains. `signoff run --early` on the placed database of place_9 passes, and
-  `scripts/check_floorplan.tcl` holds it to the floorplan, scan and SLVT
-  targets.
+  chains. On place_13, `signoff run --early` passes, `scripts/check_floorplan.tcl`
+  holds the placement to the floorplan, scan and SLVT targets, and the scan
+  shift simulation passes through all eight chains; it also passes on the
+  routed netlist of route_2.
+- A detailed route without router violations, shorts or opens, whose GDS
+  passes the DRC deck (beyond the stock blocks' rules) and the layout trace
+  (route_2, signoff_2).
 
 Open (also in signoff/pending):
-- Timing is not closed. At placement the current RTL misses setup by
-  108.7 ps (place_9), against the 50 ps wanted before the clock tree. The
-  worst endpoints are the classifier's class index and the first stage of
-  the chroma and luma lanes' sums. The clock gates' enables no longer lead
-  the list. After the tree the class index misses by 252.7 ps (cts_3), and
-  181 ps of that is skew between two clones of the engine's clock gate,
-  which the tree builder balanced unevenly. The tree stage now leaves the
-  gates whole, since every gate enable comes from registered state, which
-  took 61 ps off the worst path after the tree on the previous RTL's
-  placement (cts_4); no tree stage with whole gates has finished its repair.
-- Routing has not been repeated on the current RTL. The global route of
-  place_9 without congestion iterations overflows on 1,066 edges (5,189 in
-  place_7), most of it over the macro row between x = 160 and 200 um, where
-  only M6 runs east to west. route_1's detailed route, on the older RTL,
-  stopped after two iterations with 23,901 violations.
-- The clock trees miss the plan's budget (cts_4: core_clk insertion
-  644.4 ps and register skew 154.4 ps, with the gates whole). The SRAM clock
-  pins now lead the registers by design, which cut the hold cells from
-  8,544 to 5,114 (cts_2).
+- Timing is not closed. After the tree the current RTL misses setup by
+  200.4 ps (cts_8), at the clock gates' enables: each gate is at the root of
+  its subtree and sees the clock edge about 300 ps before the registers that
+  drive its enable. Routed and extracted, the previous RTL misses by 343.9 ps
+  at SS (route_2, signoff_2).
+- The clock trees miss the plan's budget (route_2: core_clk insertion
+  777.7 ps and register skew 203.4 ps).
+- The whole `signoff run` on route_2 (signoff_2) ended SIGNOFF FAIL with 22
+  checks passing. Setup misses at every func corner (-343.9 ps at SS), hold
+  misses in shift mode at every corner and in func mode at TT and FF (worst
+  -38.3 ps), the clocks check fails on port-register skew (95.1 ps) and
+  clock-pin slew (162.8 ps at TT), and the electrical check on slew, worst
+  at the core reset synchronizer (1.14 ns), and on 17 capacitance limits.
+  Routing, DRC and the layout trace failed only on signoff/pending rows left
+  from signoff_1, which are now removed. runs/signoff.csv holds the figures
+  and signoff/pending every miss.
 - The design is about 2.4 times the planned 50,000 cells.
-- The whole `signoff run` was made once, on route_1 (signoff_1), and ended
-  SIGNOFF FAIL with 21 checks passing; runs/signoff.csv holds its figures
-  and signoff/pending every miss. Its fixes (scan enable slew at the cloned
-  gates, the reset in shift mode, clock-gate drive, the unread
-  `ahb_htrans[0]`) have not yet been through a whole run.
-- The scan shift simulation of place_9's netlist failed to compile: the scan
-  enable tree gave a buffer and its net one name. The placement script now
-  names them apart (f43e302), which has not yet been run. On route_1 the
-  scan shift passed through all eight chains.
-- RTL freeze is not declared. The classifier's class index and the lanes'
-  first sum stage may still need an RTL change once placement settles.
+- RTL freeze is not declared: the current RTL has not yet been routed, and
+  the clock-gate enables found after its tree may call for an RTL change.
+- No ECO stage exists yet for the last violations on a routed database.
 - `make signoff` has not been run as one command from a clean checkout.
-- CI took about an hour at its last landing, three times the 20-minute aim,
-  most of it in placement, and placement now also repairs setup.
+- CI took 87 minutes at its last landing, against the 20-minute aim, most of
+  it in placement, which now also runs a second timing-driven pass and a
+  second repair.
 
 ## Use
 
