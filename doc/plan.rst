@@ -612,6 +612,9 @@ open in every cycle in which a beat at 8-cycle spacing can be taken at the
 stream position, and ``in_valid`` selects the new data behind them. A beat
 that breaks the spacing is not taken into them, which leaves only the samples
 of that picture changed, and those are unspecified.
+The tree builder makes a subtree below each gate and joins them at the root
+only coarsely, so the tree stage then adds buffers ahead of each gate whose
+registers see the edge more than 15 ps before the latest subtree's.
 In ``scan_mode`` the reset synchronizer is bypassed and ``scan_en`` opens
 every clock gate. The scan mode ``shift`` runs both clocks at 10 ns from the
 tester. The chains do not mix the two clock domains, so no lockup latch is
