@@ -380,25 +380,34 @@ module alf_window
   // lane steps: the window is read from four edges after its load for eight edges
   logic        lane_active;
   logic [2:0]  lane_step;
+  logic [2:0]  lane_step_next;
   /* verilator lint_off UNUSEDSIGNAL */
   window_t     lane_window;
   /* verilator lint_on UNUSEDSIGNAL */
+
+  always_comb begin
+    if (!rst_n || lane_delay[3]) begin
+      lane_step_next = 3'd0;
+    end else if (lane_active) begin
+      lane_step_next = lane_step + 3'd1;
+    end else begin
+      lane_step_next = lane_step;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_delay <= 4'd0;
       lane_active <= 1'b0;
-      lane_step <= 3'd0;
     end else begin
       lane_delay <= {lane_delay[2:0], start};
       if (lane_delay[3]) begin
         lane_active <= 1'b1;
-        lane_step <= 3'd0;
       end else if (lane_active) begin
         lane_active <= lane_step != 3'd7;
-        lane_step <= lane_step + 3'd1;
       end
     end
+    lane_step <= lane_step_next;
   end
 
   always_ff @(posedge clk) begin
@@ -410,22 +419,77 @@ module alf_window
   // Each step reads rows chosen by the step's sample row and the boundary case: seven luma rows
   // shared by both lanes, five chroma rows and the four cc-alf rows. A step then only picks
   // its columns. Rows are chosen with one-hot selects, so that rows equal in several cases
-  // share one input.
+  // share one input. Every select is decoded from the next step and boundary case and comes
+  // from its own flop, one for each band and row and one column select for each group of taps.
+  // The flops are kept, because synthesis would otherwise merge the equal copies.
+  logic        boundary_above_next;
+  logic        boundary_below_next;
   logic [2:0]  boundary_hit;
   logic [11:0] luma_step_case;
   logic [5:0]  chroma_step_case;
 
-  assign boundary_hit[1] = lane_window.boundary_above;
-  assign boundary_hit[2] = lane_window.boundary_below && !lane_window.boundary_above;
+  assign boundary_above_next = lane_delay[3] ? block_window.boundary_above : lane_window.boundary_above;
+  assign boundary_below_next = lane_delay[3] ? block_window.boundary_below : lane_window.boundary_below;
+
+  assign boundary_hit[1] = boundary_above_next;
+  assign boundary_hit[2] = boundary_below_next && !boundary_above_next;
   assign boundary_hit[0] = !boundary_hit[1] && !boundary_hit[2];
 
   for (genvar boundary = 0; boundary < 3; boundary++) begin : g_step_case
     for (genvar i = 0; i < 4; i++) begin : g_luma
-      assign luma_step_case[4*boundary + i] = boundary_hit[boundary] && lane_step[2:1] == 2'(i);
+      assign luma_step_case[4*boundary + i] = boundary_hit[boundary] && lane_step_next[2:1] == 2'(i);
     end
     for (genvar qi = 0; qi < 2; qi++) begin : g_chroma
-      assign chroma_step_case[2*boundary + qi] = boundary_hit[boundary] && lane_step[2] == 1'(qi);
+      assign chroma_step_case[2*boundary + qi] = boundary_hit[boundary] && lane_step_next[2] == 1'(qi);
     end
+  end
+
+  // column selects: luma by lane and tap pair, chroma by tap pair, cc-alf alone
+  logic [1:0][1:0] luma_column_odd;
+  logic [1:0]      chroma_column_odd;
+  logic            cc_column_odd;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_luma_column_select
+    for (genvar pair = 0; pair < 2; pair++) begin : g_pair
+      logic column_odd;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        column_odd <= lane_step_next[0];
+      end
+
+      assign luma_column_odd[lane][pair] = column_odd;
+    end
+  end
+
+  for (genvar pair = 0; pair < 2; pair++) begin : g_chroma_column_select
+    logic column_odd;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      column_odd <= lane_step_next[1];
+    end
+
+    assign chroma_column_odd[pair] = column_odd;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    cc_column_odd <= lane_step_next[1];
+  end
+
+  // vb rows
+  logic luma_vb_row_next;
+  logic chroma_vb_row_next;
+  logic step_luma_vb_row;
+  logic step_chroma_vb_row;
+
+  assign luma_vb_row_next = (boundary_hit[1] && lane_step_next[2:1] == 2'd0) || (boundary_hit[2] && lane_step_next[2:1] == 2'd3);
+  assign chroma_vb_row_next = (boundary_hit[1] && !lane_step_next[2]) || (boundary_hit[2] && lane_step_next[2]);
+
+  always_ff @(posedge clk) begin
+    step_luma_vb_row <= luma_vb_row_next;
+    step_chroma_vb_row <= chroma_vb_row_next;
   end
 
   sample_t [6:0][9:0] luma_band;
@@ -438,7 +502,19 @@ module alf_window
     for (genvar r = 0; r < 12; r++) begin : g_select
       if (r < 10) begin : g_row
         localparam logic [11:0] CASES = luma_cases(d, r);
-        assign select[r] = |(CASES & luma_step_case);
+
+        if (CASES != '0) begin : g_used
+          logic row_select;
+
+          (* keep *)
+          always_ff @(posedge clk) begin
+            row_select <= |(CASES & luma_step_case);
+          end
+
+          assign select[r] = row_select;
+        end else begin : g_unused
+          assign select[r] = 1'b0;
+        end
       end else begin : g_none
         assign select[r] = 1'b0;
       end
@@ -465,7 +541,19 @@ module alf_window
     for (genvar r = 0; r < 12; r++) begin : g_select
       if (r < 10) begin : g_row
         localparam logic [5:0] CASES = cc_cases(d, r);
-        assign select[r] = |(CASES & chroma_step_case);
+
+        if (CASES != '0) begin : g_used
+          logic row_select;
+
+          (* keep *)
+          always_ff @(posedge clk) begin
+            row_select <= |(CASES & chroma_step_case);
+          end
+
+          assign select[r] = row_select;
+        end else begin : g_unused
+          assign select[r] = 1'b0;
+        end
       end else begin : g_none
         assign select[r] = 1'b0;
       end
@@ -493,7 +581,19 @@ module alf_window
     for (genvar component = 0; component < 2; component++) begin : g_component
       for (genvar r = 0; r < 6; r++) begin : g_select
         localparam logic [5:0] CASES = chroma_cases(d, r);
-        assign select[6*component + r] = |(CASES & chroma_step_case) && lane_step[0] == 1'(component);
+
+        if (CASES != '0) begin : g_used
+          logic row_select;
+
+          (* keep *)
+          always_ff @(posedge clk) begin
+            row_select <= |(CASES & chroma_step_case) && lane_step_next[0] == 1'(component);
+          end
+
+          assign select[6*component + r] = row_select;
+        end else begin : g_unused
+          assign select[6*component + r] = 1'b0;
+        end
       end
     end
 
@@ -518,42 +618,37 @@ module alf_window
   sample_t [5:0]        step_chroma_a;
   sample_t [5:0]        step_chroma_b;
   sample_t [7:0]        step_cc;
-  logic                 step_luma_vb_row;
-  logic                 step_chroma_vb_row;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_luma_lane
-    assign step_luma_center[lane] = lane_step[0] ? luma_band[3][5 + lane] : luma_band[3][3 + lane];
+    assign step_luma_center[lane] = luma_column_odd[lane][0] ? luma_band[3][5 + lane] : luma_band[3][3 + lane];
 
     for (genvar t = 0; t < 12; t++) begin : g_tap
       localparam int DX = luma_dx(t);
       localparam int DY = luma_dy(t);
 
-      assign step_luma_a[lane][t] = lane_step[0] ? luma_band[3 + DY][5 + lane + DX] : luma_band[3 + DY][3 + lane + DX];
-      assign step_luma_b[lane][t] = lane_step[0] ? luma_band[3 - DY][5 + lane - DX] : luma_band[3 - DY][3 + lane - DX];
+      assign step_luma_a[lane][t] = luma_column_odd[lane][0] ? luma_band[3 + DY][5 + lane + DX] : luma_band[3 + DY][3 + lane + DX];
+      assign step_luma_b[lane][t] = luma_column_odd[lane][1] ? luma_band[3 - DY][5 + lane - DX] : luma_band[3 - DY][3 + lane - DX];
     end
   end
 
-  assign step_chroma_center = lane_step[1] ? chroma_band[2][3] : chroma_band[2][2];
+  assign step_chroma_center = chroma_column_odd[0] ? chroma_band[2][3] : chroma_band[2][2];
 
   for (genvar t = 0; t < 6; t++) begin : g_chroma_tap
     localparam int DX = chroma_dx(t);
     localparam int DY = chroma_dy(t);
 
-    assign step_chroma_a[t] = lane_step[1] ? chroma_band[2 + DY][3 + DX] : chroma_band[2 + DY][2 + DX];
-    assign step_chroma_b[t] = lane_step[1] ? chroma_band[2 - DY][3 - DX] : chroma_band[2 - DY][2 - DX];
+    assign step_chroma_a[t] = chroma_column_odd[0] ? chroma_band[2 + DY][3 + DX] : chroma_band[2 + DY][2 + DX];
+    assign step_chroma_b[t] = chroma_column_odd[1] ? chroma_band[2 - DY][3 - DX] : chroma_band[2 - DY][2 - DX];
   end
 
-  assign step_cc[0] = lane_step[1] ? cc_band[0][5] : cc_band[0][3];
+  assign step_cc[0] = cc_column_odd ? cc_band[0][5] : cc_band[0][3];
 
   for (genvar t = 0; t < 7; t++) begin : g_cc_tap
     localparam int DX = cc_dx(t);
     localparam int DY = cc_dy(t);
 
-    assign step_cc[t + 1] = lane_step[1] ? cc_band[DY][5 + DX] : cc_band[DY][3 + DX];
+    assign step_cc[t + 1] = cc_column_odd ? cc_band[DY][5 + DX] : cc_band[DY][3 + DX];
   end
-
-  assign step_luma_vb_row = (boundary_hit[1] && lane_step[2:1] == 2'd0) || (boundary_hit[2] && lane_step[2:1] == 2'd3);
-  assign step_chroma_vb_row = (boundary_hit[1] && !lane_step[2]) || (boundary_hit[2] && lane_step[2]);
 
   // lane input registers
   logic luma_on;
