@@ -6,8 +6,10 @@ module alf_ring
   input  logic                               scan_en,
 
   // beat being taken at this edge, for the context
-  input  logic                               take_main,
-  input  logic                               take_extra,
+  input  logic                               in_valid,
+  input  logic                               in_start,
+  input  logic                               context_open,
+  input  logic                               extra_context_open,
   input  logic                               main_open,
   input  logic                               extra_open,
   input  logic [BLOCK_BITS-1:0]              in_block,
@@ -260,9 +262,11 @@ module alf_ring
   // been loaded it advances once more, so that the bottom window is read like any other.
 
   // The stream counters advance once for each beat taken, so the position of the next beat
-  // follows from the registered position of the last one. The clock gates and data selects
-  // below take it from there, because the counters' advance is too deep to reach the whole
-  // context in the same cycle. The first beat of a picture is never taken into the context.
+  // follows from the registered position of the last one. The counters' advance is too deep to
+  // reach the whole context in the same cycle, so the flags of the next beat are decoded from
+  // the registered position and registered once more. They are then valid two edges after the
+  // beat, and the gates below open at the 8-cycle spacing only. The first beat of a picture is
+  // never taken into the context.
   logic next_column_start;
   logic next_first_ctu_row;
   logic next_column_odd;
@@ -275,87 +279,147 @@ module alf_ring
   assign next_row_one = beat_position.column_end ? !next_first_ctu_row : beat_position.row == 5'd0;
   assign next_row_after_one = !beat_position.column_end && beat_position.row != 5'd0;
 
-  logic context_shift;
-  logic context_first;
-  logic context_second;
-  logic top_clk;
-  logic middle_clk;
-  logic bottom_clk;
-  logic extra_clk;
-  logic first_from_store;
+  // clock gate flags
+  logic row_after_one_ready;
+  logic column_start_ready;
+  logic row_one_ready;
 
-  assign context_shift = take_main && next_row_after_one;
-  assign context_first = take_main && next_column_start;
-  assign context_second = take_main && next_row_one;
-  assign first_from_store = !next_first_ctu_row;
+  always_ff @(posedge clk) begin
+    row_after_one_ready <= next_row_after_one;
+    column_start_ready <= next_column_start;
+    row_one_ready <= next_row_one;
+  end
 
   // The input port arrives late in the cycle and the clock gates are clocked well ahead of
   // their registers, so in_valid never reaches a gate. A gate opens in every cycle in which a
   // beat at 8-cycle spacing can be taken at the stream position (main_open, extra_open), and
-  // take_main selects the new data behind it. A beat that breaks the spacing is not taken
+  // in_valid selects the new data behind it. A beat that breaks the spacing is not taken
   // into the context, which the specification allows, since it leaves the picture's samples
   // unspecified. The engine advances the context at least one slot before the next column's
   // first beat, so the two never meet in a stream that keeps the slot rules.
-  logic middle_from_fill;
-  logic bottom_from_stage;
-
-  assign middle_from_fill = next_column_start && !context_advance;
-  assign bottom_from_stage = next_row_after_one;
+  logic top_clk;
+  logic middle_clk;
+  logic bottom_clk;
+  logic extra_clk;
 
   alf_clock_gate u_top_gate (
     .clk         (clk),
-    .enable      ((main_open && next_row_after_one) || context_advance || !rst_n),
+    .enable      ((main_open && row_after_one_ready) || context_advance || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (top_clk)
   );
 
   alf_clock_gate u_middle_gate (
     .clk         (clk),
-    .enable      ((main_open && (next_row_after_one || next_column_start)) || context_advance || !rst_n),
+    .enable      ((main_open && (row_after_one_ready || column_start_ready)) || context_advance || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (middle_clk)
   );
 
   alf_clock_gate u_bottom_gate (
     .clk         (clk),
-    .enable      ((main_open && (next_row_after_one || next_row_one)) || !rst_n),
+    .enable      ((main_open && (row_after_one_ready || row_one_ready)) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (bottom_clk)
   );
 
+  // Each block of the context takes its data selects from its own flops, and the take enables
+  // also carry context_open, so that in_valid and the start flag meet one gate before each
+  // select. The copies are kept apart in synthesis, which would otherwise merge the equal flops.
   logic [2:0][BLOCK_BITS-1:0] context_top;
   logic [2:0][BLOCK_BITS-1:0] context_middle;
   logic [2:0][BLOCK_BITS-1:0] context_bottom;
 
-  always_ff @(posedge top_clk) begin
-    if (context_shift || context_advance) begin
-      context_top <= context_middle;
-    end
-  end
+  for (genvar g = 0; g < 3; g++) begin : g_context
+    logic                  top_ready;
+    logic                  middle_ready;
+    logic                  bottom_ready;
+    logic                  middle_from_fill;
+    logic [BLOCK_BITS-1:0] top;
+    logic [BLOCK_BITS-1:0] middle;
+    logic [BLOCK_BITS-1:0] bottom;
 
-  always_ff @(posedge middle_clk) begin
-    if (context_shift || context_first || context_advance) begin
-      if (!middle_from_fill) begin
-        context_middle <= context_bottom;
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        top_ready <= 1'b0;
+        middle_ready <= 1'b0;
+        bottom_ready <= 1'b0;
       end else begin
-        context_middle[0] <= block_of(first_fill_rows[0]);
-        context_middle[1] <= block_of(first_fill_rows[1]);
-        context_middle[2] <= first_from_store ? store_blocks[next_column_odd] : in_block;
+        top_ready <= context_open && next_row_after_one;
+        middle_ready <= context_open && (next_row_after_one || next_column_start);
+        bottom_ready <= context_open && (next_row_after_one || next_row_one);
       end
     end
-  end
 
-  always_ff @(posedge bottom_clk) begin
-    if (context_shift || context_second) begin
-      context_bottom[2] <= in_block;
-      if (bottom_from_stage) begin
-        context_bottom[0] <= block_of(stage_rows[0]);
-        context_bottom[1] <= block_of(stage_rows[1]);
-      end else begin
-        context_bottom[0] <= block_of(second_fill_rows[0]);
-        context_bottom[1] <= block_of(second_fill_rows[1]);
+    (* keep *)
+    always_ff @(posedge clk) begin
+      middle_from_fill <= next_column_start;
+    end
+
+    always_ff @(posedge top_clk) begin
+      if ((in_valid && !in_start && top_ready) || context_advance) begin
+        top <= context_middle[g];
       end
     end
+
+    if (g < 2) begin : g_left
+      logic bottom_from_stage;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        bottom_from_stage <= next_row_after_one;
+      end
+
+      always_ff @(posedge middle_clk) begin
+        if ((in_valid && !in_start && middle_ready) || context_advance) begin
+          if (middle_from_fill && !context_advance) begin
+            middle <= block_of(first_fill_rows[g]);
+          end else begin
+            middle <= context_bottom[g];
+          end
+        end
+      end
+
+      always_ff @(posedge bottom_clk) begin
+        if (in_valid && !in_start && bottom_ready) begin
+          if (bottom_from_stage) begin
+            bottom <= block_of(stage_rows[g]);
+          end else begin
+            bottom <= block_of(second_fill_rows[g]);
+          end
+        end
+      end
+    end else begin : g_right
+      logic first_from_store;
+      logic store_odd;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        first_from_store <= !next_first_ctu_row;
+        store_odd <= next_column_odd;
+      end
+
+      always_ff @(posedge middle_clk) begin
+        if ((in_valid && !in_start && middle_ready) || context_advance) begin
+          if (middle_from_fill && !context_advance) begin
+            middle <= first_from_store ? store_blocks[store_odd] : in_block;
+          end else begin
+            middle <= context_bottom[g];
+          end
+        end
+      end
+
+      always_ff @(posedge bottom_clk) begin
+        if (in_valid && !in_start && bottom_ready) begin
+          bottom <= in_block;
+        end
+      end
+    end
+
+    assign context_top[g] = top;
+    assign context_middle[g] = middle;
+    assign context_bottom[g] = bottom;
   end
 
   assign window_context = {context_bottom, context_middle, context_top};
@@ -368,10 +432,33 @@ module alf_ring
     .gated_clk   (extra_clk)
   );
 
-  always_ff @(posedge extra_clk) begin
-    if (take_extra) begin
-      extra_rows <= {in_block, extra_rows[2], extra_rows[1]};
+  for (genvar g = 0; g < 3; g++) begin : g_extra
+    logic                  extra_ready;
+    logic [BLOCK_BITS-1:0] row;
+    logic [BLOCK_BITS-1:0] row_in;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        extra_ready <= 1'b0;
+      end else begin
+        extra_ready <= extra_context_open;
+      end
     end
+
+    if (g == 2) begin : g_newest
+      assign row_in = in_block;
+    end else begin : g_older
+      assign row_in = extra_rows[g + 1];
+    end
+
+    always_ff @(posedge extra_clk) begin
+      if (in_valid && !in_start && extra_ready) begin
+        row <= row_in;
+      end
+    end
+
+    assign extra_rows[g] = row;
   end
 
 endmodule

@@ -374,8 +374,6 @@ module alf_stripe
   logic [31:0]                     store_side;
   logic [2:0][2:0][BLOCK_BITS-1:0] window_context;
   logic [2:0][BLOCK_BITS-1:0]      extra_rows;
-  logic                            take_main;
-  logic                            take_extra;
   logic                            main_open;
   logic                            extra_open;
   logic                            context_advance;
@@ -393,12 +391,12 @@ module alf_stripe
 
   // in_valid and the start flag come last, so they only select data behind the context gates
   logic context_open;
+  logic extra_context_open;
 
   assign context_open = picture_open && main_position;
-  assign take_main = in_valid && !start_flag && context_open;
-  assign take_extra = in_valid && !start_flag && picture_open && extra_position;
+  assign extra_context_open = picture_open && extra_position;
   assign main_open = spacing_open && context_open;
-  assign extra_open = spacing_open && picture_open && extra_position;
+  assign extra_open = spacing_open && extra_context_open;
   assign store_side = store_sides[beat_position.column[0]];
 
   alf_line_store u_line_store (
@@ -413,21 +411,23 @@ module alf_stripe
   );
 
   alf_ring u_ring (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .take_main       (take_main),
-    .take_extra      (take_extra),
-    .main_open       (main_open),
-    .extra_open      (extra_open),
-    .in_block        (in_data[BLOCK_BITS-1:0]),
-    .context_advance (context_advance),
-    .beat_valid      (beat_valid),
-    .beat_data       (beat_data[BLOCK_BITS-1:0]),
-    .beat_position   (beat_position),
-    .store_blocks    (store_blocks),
-    .window_context  (window_context),
-    .extra_rows      (extra_rows)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .in_valid           (in_valid),
+    .in_start           (start_flag),
+    .context_open       (context_open),
+    .extra_context_open (extra_context_open),
+    .main_open          (main_open),
+    .extra_open         (extra_open),
+    .in_block           (in_data[BLOCK_BITS-1:0]),
+    .context_advance    (context_advance),
+    .beat_valid         (beat_valid),
+    .beat_data          (beat_data[BLOCK_BITS-1:0]),
+    .beat_position      (beat_position),
+    .store_blocks       (store_blocks),
+    .window_context     (window_context),
+    .extra_rows         (extra_rows)
   );
 
   // side information of the tile columns in the ring
