@@ -310,7 +310,11 @@ module alf_stripe
   logic                 beat_valid;
   logic [BEAT_BITS-1:0] beat_data;
   beat_position_t       beat_position;
+  beat_position_t       next_position;
   logic                 beat_clk;
+
+  // under accept, the start flag alone marks a picture start
+  assign next_position = start_flag ? start_position : position;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -320,9 +324,8 @@ module alf_stripe
     end else begin
       beat_valid <= accept;
       picture_start <= accept_start;
-      // under accept, the start flag alone marks a picture start
       if (accept) begin
-        beat_position <= start_flag ? start_position : position;
+        beat_position <= next_position;
       end
     end
   end
@@ -434,12 +437,73 @@ module alf_stripe
   logic [2:0][31:0] column_side;
   logic [2:0][31:0] top_side;
 
+  logic [2:0][31:0] column_side_next;
+  logic [2:0][31:0] top_side_next;
+
   for (genvar s = 0; s < 3; s++) begin : g_column_side
+    logic column_write;
+
+    assign column_write = beat_valid && beat_position.column_start && beat_position.slot == 2'(s);
+    assign column_side_next[s] = column_write ? beat_data[SIDE_BASE +: 32] : column_side[s];
+    assign top_side_next[s] = column_write ? store_side : top_side[s];
+
     always_ff @(posedge clk) begin
-      if (beat_valid && beat_position.column_start && beat_position.slot == 2'(s)) begin
-        column_side[s] <= beat_data[SIDE_BASE +: 32];
-        top_side[s] <= store_side;
-      end
+      column_side[s] <= column_side_next[s];
+      top_side[s] <= top_side_next[s];
+    end
+  end
+
+  // The first window that a beat completes, in the column before it, can start in the cycle
+  // after the beat register. Its padding selects reach about 1,700 window mux bits and its
+  // advance reaches the whole ring context, so they are decoded from the next position and the
+  // side registers' next values and registered with the beat.
+  typedef struct packed {
+    logic complete;
+    logic advance_after;
+    logic extra;
+    logic pad_top;
+    logic pad_bottom;
+    logic pad_left;
+    logic pad_right;
+    logic corner_top_left;
+    logic corner_bottom_right;
+  } first_window_t;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic first_window_t first_window_of(input beat_position_t upcoming, input logic [31:0] column_side_of,
+                                                    input logic [31:0] top_side_of);
+  /* verilator lint_on UNUSEDSIGNAL */
+    first_window_t window;
+    logic          top_block;
+    logic          ctu_top_block;
+    logic          store_top;
+    logic [31:0]   side;
+
+    top_block = upcoming.row == 5'd1 && !upcoming.extra;
+    ctu_top_block = upcoming.row == 5'd2 && !upcoming.extra && !upcoming.first_ctu_row;
+    store_top = top_block && !upcoming.first_ctu_row;
+    side = store_top ? top_side_of : column_side_of;
+
+    window.complete = ((upcoming.main && upcoming.row != 5'd0) || upcoming.extra) && !upcoming.first_column;
+    window.advance_after = upcoming.main && upcoming.last_row && !upcoming.last_column;
+    window.extra = upcoming.extra;
+    window.pad_top = top_block || upcoming.extra || (ctu_top_block && side[SIDE_EDGE_TOP]) || upcoming.virtual_top_above;
+    window.pad_bottom = upcoming.extra || (store_top && side[SIDE_EDGE_BOTTOM]) || upcoming.virtual_top;
+    window.pad_left = upcoming.column == 10'd1 || (side[SIDE_EDGE_LEFT] && upcoming.ctb_left_before) || upcoming.virtual_left_before;
+    window.pad_right = (side[SIDE_EDGE_RIGHT] && upcoming.ctb_right_before) || upcoming.virtual_left;
+    window.corner_top_left = ctu_top_block && side[SIDE_CORNER_TOP_LEFT] && !side[SIDE_EDGE_TOP]
+                             && !upcoming.virtual_top_above && upcoming.ctb_left_before;
+    window.corner_bottom_right = store_top && side[SIDE_CORNER_BOTTOM_RIGHT] && !side[SIDE_EDGE_BOTTOM]
+                                 && !upcoming.virtual_top && upcoming.ctb_right_before;
+    return window;
+  endfunction
+
+  first_window_t first_window;
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      first_window <= first_window_of(next_position, column_side_next[next_position.slot_before],
+                                      top_side_next[next_position.slot_before]);
     end
   end
 
@@ -458,7 +522,7 @@ module alf_stripe
   assign row_two = beat_position.row == 5'd2;
   assign second_column = beat_position.column == 10'd1;
 
-  assign complete[0] = (main_beat && beat_position.row != 5'd0 || extra_beat) && !beat_position.first_column;
+  assign complete[0] = beat_valid && first_window.complete;
   assign complete[1] = (main_beat && beat_position.row != 5'd0 || extra_beat) && beat_position.last_column;
   assign complete[2] = main_beat && beat_position.last_row && !beat_position.first_column;
   assign complete[3] = main_beat && beat_position.last_row && beat_position.last_column;
@@ -467,17 +531,13 @@ module alf_stripe
     logic        own_column;
     logic        bottom_block;
     logic        top_block;
-    logic        ctu_top_block;
     logic        store_top;
-    logic        virtual_top;
-    logic        virtual_bottom;
     logic [31:0] block_side;
     logic [31:0] side;
 
     assign own_column = k[0];
     assign bottom_block = k[1];
     assign top_block = !bottom_block && row_one && !extra_beat;
-    assign ctu_top_block = !bottom_block && row_two && !extra_beat && !beat_position.first_ctu_row;
     assign store_top = top_block && !beat_position.first_ctu_row;
 
     if (k[0]) begin : g_own
@@ -492,40 +552,59 @@ module alf_stripe
     assign side[31:SIDE_PICTURE_START+1] = block_side[31:SIDE_PICTURE_START+1];
 
     assign completed[k].right_edge = own_column;
-    assign completed[k].advance_after = !bottom_block && main_beat && beat_position.last_row
-                                        && (own_column || !beat_position.last_column);
-    assign completed[k].extra = extra_beat;
 
-    // The first two slots hold the block row above the beat's rows, the last two the beat's own
-    // row, which ends the stripe and pads its bottom anyway. An extra beat pads both edges.
-    if (k[1]) begin : g_own_rows
-      assign virtual_top = beat_position.virtual_top;
-      assign virtual_bottom = 1'b0;
-    end else begin : g_rows_above
-      assign virtual_top = beat_position.virtual_top_above;
-      assign virtual_bottom = beat_position.virtual_top;
-    end
+    // only a completed window is read, so the first one takes its padding from the beat's flops
+    if (k == 0) begin : g_first_padding
+      assign completed[k].advance_after = beat_valid && first_window.advance_after;
+      assign completed[k].extra = first_window.extra;
+      assign completed[k].pad_top = first_window.pad_top;
+      assign completed[k].pad_bottom = first_window.pad_bottom;
+      assign completed[k].pad_left = first_window.pad_left;
+      assign completed[k].pad_right = first_window.pad_right;
+      assign completed[k].corner_top_left = first_window.corner_top_left;
+      assign completed[k].corner_bottom_right = first_window.corner_bottom_right;
+    end else begin : g_padding
+      logic ctu_top_block;
+      logic virtual_top;
+      logic virtual_bottom;
 
-    assign completed[k].pad_top = top_block || extra_beat || (ctu_top_block && side[SIDE_EDGE_TOP])
-                                  || virtual_top;
-    assign completed[k].pad_bottom = bottom_block || extra_beat || (store_top && side[SIDE_EDGE_BOTTOM])
-                                     || virtual_bottom;
+      assign completed[k].advance_after = !bottom_block && main_beat && beat_position.last_row
+                                          && (own_column || !beat_position.last_column);
 
-    if (k[0]) begin : g_own_padding
-      assign completed[k].pad_left = (side[SIDE_EDGE_LEFT] && beat_position.ctb_left) || beat_position.virtual_left;
-      assign completed[k].pad_right = 1'b1;
-      assign completed[k].corner_top_left = ctu_top_block && side[SIDE_CORNER_TOP_LEFT] && !side[SIDE_EDGE_TOP]
-                                            && !virtual_top && beat_position.ctb_left;
-      assign completed[k].corner_bottom_right = 1'b0;
-    end else begin : g_before_padding
-      assign completed[k].pad_left = second_column || (side[SIDE_EDGE_LEFT] && beat_position.ctb_left_before)
-                                     || beat_position.virtual_left_before;
-      assign completed[k].pad_right = (side[SIDE_EDGE_RIGHT] && beat_position.ctb_right_before)
-                                      || beat_position.virtual_left;
-      assign completed[k].corner_top_left = ctu_top_block && side[SIDE_CORNER_TOP_LEFT] && !side[SIDE_EDGE_TOP]
-                                            && !virtual_top && beat_position.ctb_left_before;
-      assign completed[k].corner_bottom_right = store_top && side[SIDE_CORNER_BOTTOM_RIGHT] && !side[SIDE_EDGE_BOTTOM]
-                                                && !virtual_bottom && beat_position.ctb_right_before;
+      assign ctu_top_block = !bottom_block && row_two && !extra_beat && !beat_position.first_ctu_row;
+
+      // The first two slots hold the block row above the beat's rows, the last two the beat's own
+      // row, which ends the stripe and pads its bottom anyway. An extra beat pads both edges.
+      if (k[1]) begin : g_own_rows
+        assign virtual_top = beat_position.virtual_top;
+        assign virtual_bottom = 1'b0;
+      end else begin : g_rows_above
+        assign virtual_top = beat_position.virtual_top_above;
+        assign virtual_bottom = beat_position.virtual_top;
+      end
+
+      assign completed[k].extra = extra_beat;
+      assign completed[k].pad_top = top_block || extra_beat || (ctu_top_block && side[SIDE_EDGE_TOP])
+                                    || virtual_top;
+      assign completed[k].pad_bottom = bottom_block || extra_beat || (store_top && side[SIDE_EDGE_BOTTOM])
+                                       || virtual_bottom;
+
+      if (k[0]) begin : g_own_padding
+        assign completed[k].pad_left = (side[SIDE_EDGE_LEFT] && beat_position.ctb_left) || beat_position.virtual_left;
+        assign completed[k].pad_right = 1'b1;
+        assign completed[k].corner_top_left = ctu_top_block && side[SIDE_CORNER_TOP_LEFT] && !side[SIDE_EDGE_TOP]
+                                              && !virtual_top && beat_position.ctb_left;
+        assign completed[k].corner_bottom_right = 1'b0;
+      end else begin : g_before_padding
+        assign completed[k].pad_left = second_column || (side[SIDE_EDGE_LEFT] && beat_position.ctb_left_before)
+                                       || beat_position.virtual_left_before;
+        assign completed[k].pad_right = (side[SIDE_EDGE_RIGHT] && beat_position.ctb_right_before)
+                                        || beat_position.virtual_left;
+        assign completed[k].corner_top_left = ctu_top_block && side[SIDE_CORNER_TOP_LEFT] && !side[SIDE_EDGE_TOP]
+                                              && !virtual_top && beat_position.ctb_left_before;
+        assign completed[k].corner_bottom_right = store_top && side[SIDE_CORNER_BOTTOM_RIGHT] && !side[SIDE_EDGE_BOTTOM]
+                                                  && !virtual_bottom && beat_position.ctb_right_before;
+      end
     end
 
     assign completed[k].boundary_above = store_top || extra_beat;
