@@ -9,6 +9,7 @@ module alf_engine_queue
 
   output logic          start,
   output window_t       start_window,
+  output window_t [7:0] start_copies,
   output logic [2:0]    drops,
   output logic [1:0]    bank_inflight,
   output logic          engine_busy
@@ -32,13 +33,12 @@ module alf_engine_queue
   logic ready;
   logic has_head;
   logic head_late;
+  logic take_head;
 
   // A window that completes is never alone in a later position: the first completion of
   // a beat is always the window of the column before it.
-  logic take_head;
   logic take_incoming;
 
-  assign take_head = ready && has_head && !head_late;
   assign take_incoming = ready && !has_head && complete[0];
   assign start = take_head || take_incoming;
   assign start_window = take_head ? head_entry : completed[0];
@@ -112,6 +112,7 @@ module alf_engine_queue
       ready <= 1'b1;
       has_head <= 1'b0;
       head_late <= 1'b0;
+      take_head <= 1'b0;
     end else begin
       head <= head + {2'd0, pop};
       count <= count_next;
@@ -119,7 +120,26 @@ module alf_engine_queue
       ready <= slot_wait_next == 3'd0;
       has_head <= count_next != 4'd0;
       head_late <= next_head_late;
+      take_head <= slot_wait_next == 3'd0 && count_next != 4'd0 && !next_head_late;
     end
+  end
+
+  // The start window's fields select about 5,000 window mux bits. Each group of them takes its
+  // window from its own copy of take_head, kept in synthesis, which would otherwise merge the
+  // equal flops.
+  for (genvar n = 0; n < 8; n++) begin : g_start_copy
+    logic head_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_copy <= 1'b0;
+      end else begin
+        head_copy <= slot_wait_next == 3'd0 && count_next != 4'd0 && !next_head_late;
+      end
+    end
+
+    assign start_copies[n] = head_copy ? head_entry : completed[0];
   end
 
   always_ff @(posedge clk) begin

@@ -614,8 +614,9 @@ module alf_stripe
   end
 
   // engine schedule
-  logic    start;
-  window_t start_window;
+  logic          start;
+  window_t       start_window;
+  window_t [7:0] start_copies;
 
   alf_engine_queue u_queue (
     .clk           (clk),
@@ -624,6 +625,7 @@ module alf_stripe
     .completed     (completed),
     .start         (start),
     .start_window  (start_window),
+    .start_copies  (start_copies),
     .drops         (drops),
     .bank_inflight (bank_inflight),
     .engine_busy   (engine_busy)
@@ -637,6 +639,7 @@ module alf_stripe
     .lane_clk        (lane_clk),
     .start           (start),
     .start_window    (start_window),
+    .start_copies    (start_copies),
     .window_context  (window_context),
     .extra_rows      (extra_rows),
     .context_advance (context_advance),

@@ -8,6 +8,9 @@ module alf_window
 
   input  logic                                start,
   input  window_t                             start_window,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  window_t [7:0]                       start_copies,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [2:0][2:0][BLOCK_BITS-1:0]     window_context,
   input  logic [2:0][BLOCK_BITS-1:0]          extra_rows,
   output logic                                context_advance,
@@ -213,7 +216,7 @@ module alf_window
       /* verilator lint_on UNUSEDSIGNAL */
 
       if (p == 1) begin : g_extra
-        assign block = start_window.extra ? extra_rows[g] : window_context[p][g];
+        assign block = start_copies[5 + g].extra ? extra_rows[g] : window_context[p][g];
       end else begin : g_context
         assign block = window_context[p][g];
       end
@@ -237,7 +240,8 @@ module alf_window
 
   // padding: rows first, then columns, which keeps the corner rule on the row it reads.
   // A window of the last tile column reads its rows one column group to the right, and always
-  // pads its right columns.
+  // pads its right columns. The three luma row bands, the two chroma components and the three
+  // extra blocks each take their selects from their own copy of the start window.
   sample_t [9:0][11:0]     luma_rows;
   sample_t [9:0][11:0]     luma_shifted;
   sample_t [9:0][9:0]      luma_window;
@@ -246,24 +250,26 @@ module alf_window
   sample_t [1:0][5:0][5:0] chroma_window;
 
   for (genvar wr = 0; wr < 10; wr++) begin : g_luma_window_row
+    localparam int COPY = (wr < 3) ? 0 : (wr > 6) ? 2 : 1;
+
     logic pad_left;
     logic pad_right;
 
     if (wr < 3) begin : g_top
-      assign luma_rows[wr] = start_window.pad_top ? raw_luma[3] : raw_luma[wr];
-      assign pad_left = start_window.pad_left || start_window.corner_top_left;
-      assign pad_right = start_window.pad_right;
+      assign luma_rows[wr] = start_copies[COPY].pad_top ? raw_luma[3] : raw_luma[wr];
+      assign pad_left = start_copies[COPY].pad_left || start_copies[COPY].corner_top_left;
+      assign pad_right = start_copies[COPY].pad_right;
     end else if (wr > 6) begin : g_bottom
-      assign luma_rows[wr] = start_window.pad_bottom ? raw_luma[6] : raw_luma[wr];
-      assign pad_left = start_window.pad_left;
-      assign pad_right = start_window.pad_right || start_window.corner_bottom_right;
+      assign luma_rows[wr] = start_copies[COPY].pad_bottom ? raw_luma[6] : raw_luma[wr];
+      assign pad_left = start_copies[COPY].pad_left;
+      assign pad_right = start_copies[COPY].pad_right || start_copies[COPY].corner_bottom_right;
     end else begin : g_middle
       assign luma_rows[wr] = raw_luma[wr];
-      assign pad_left = start_window.pad_left;
-      assign pad_right = start_window.pad_right;
+      assign pad_left = start_copies[COPY].pad_left;
+      assign pad_right = start_copies[COPY].pad_right;
     end
 
-    assign luma_shifted[wr] = start_window.right_edge ? {luma_rows[wr][11:8], luma_rows[wr][11:4]} : luma_rows[wr];
+    assign luma_shifted[wr] = start_copies[COPY].right_edge ? {luma_rows[wr][11:8], luma_rows[wr][11:4]} : luma_rows[wr];
 
     for (genvar wx = 0; wx < 10; wx++) begin : g_column
       if (wx < 3) begin : g_left
@@ -277,25 +283,27 @@ module alf_window
   end
 
   for (genvar component = 0; component < 2; component++) begin : g_chroma_window
+    localparam int COPY = 3 + component;
+
     for (genvar wr = 0; wr < 6; wr++) begin : g_row
       logic pad_left;
       logic pad_right;
 
       if (wr < 2) begin : g_top
-        assign chroma_rows[component][wr] = start_window.pad_top ? raw_chroma[component][2] : raw_chroma[component][wr];
-        assign pad_left = start_window.pad_left || start_window.corner_top_left;
-        assign pad_right = start_window.pad_right;
+        assign chroma_rows[component][wr] = start_copies[COPY].pad_top ? raw_chroma[component][2] : raw_chroma[component][wr];
+        assign pad_left = start_copies[COPY].pad_left || start_copies[COPY].corner_top_left;
+        assign pad_right = start_copies[COPY].pad_right;
       end else if (wr > 3) begin : g_bottom
-        assign chroma_rows[component][wr] = start_window.pad_bottom ? raw_chroma[component][3] : raw_chroma[component][wr];
-        assign pad_left = start_window.pad_left;
-        assign pad_right = start_window.pad_right || start_window.corner_bottom_right;
+        assign chroma_rows[component][wr] = start_copies[COPY].pad_bottom ? raw_chroma[component][3] : raw_chroma[component][wr];
+        assign pad_left = start_copies[COPY].pad_left;
+        assign pad_right = start_copies[COPY].pad_right || start_copies[COPY].corner_bottom_right;
       end else begin : g_middle
         assign chroma_rows[component][wr] = raw_chroma[component][wr];
-        assign pad_left = start_window.pad_left;
-        assign pad_right = start_window.pad_right;
+        assign pad_left = start_copies[COPY].pad_left;
+        assign pad_right = start_copies[COPY].pad_right;
       end
 
-      assign chroma_shifted[component][wr] = start_window.right_edge
+      assign chroma_shifted[component][wr] = start_copies[COPY].right_edge
                                              ? {chroma_rows[component][wr][5:4], chroma_rows[component][wr][5:2]}
                                              : chroma_rows[component][wr];
 
