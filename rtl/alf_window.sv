@@ -452,22 +452,22 @@ module alf_window
     end
   end
 
-  // column selects: luma by lane and tap pair, chroma by tap pair, cc-alf alone
-  logic [1:0][1:0] luma_column_odd;
-  logic [1:0]      chroma_column_odd;
-  logic            cc_column_odd;
+  // Column selects: luma by band group, chroma by tap pair, cc-alf alone. A luma tap that
+  // equals a tap of the other lane or pair reads the same band, so it keeps the same select and
+  // the two registers still merge.
+  logic [2:0] luma_column_odd;
+  logic [1:0] chroma_column_odd;
+  logic       cc_column_odd;
 
-  for (genvar lane = 0; lane < 2; lane++) begin : g_luma_column_select
-    for (genvar pair = 0; pair < 2; pair++) begin : g_pair
-      logic column_odd;
+  for (genvar group = 0; group < 3; group++) begin : g_luma_column_select
+    logic column_odd;
 
-      (* keep *)
-      always_ff @(posedge clk) begin
-        column_odd <= lane_step_next[0];
-      end
-
-      assign luma_column_odd[lane][pair] = column_odd;
+    (* keep *)
+    always_ff @(posedge clk) begin
+      column_odd <= lane_step_next[0];
     end
+
+    assign luma_column_odd[group] = column_odd;
   end
 
   for (genvar pair = 0; pair < 2; pair++) begin : g_chroma_column_select
@@ -627,15 +627,18 @@ module alf_window
   sample_t [5:0]        step_chroma_b;
   sample_t [7:0]        step_cc;
 
+  // band group 0 is bands 0 to 2, 1 the centre band, 2 bands 4 to 6
   for (genvar lane = 0; lane < 2; lane++) begin : g_luma_lane
-    assign step_luma_center[lane] = luma_column_odd[lane][0] ? luma_band[3][5 + lane] : luma_band[3][3 + lane];
+    assign step_luma_center[lane] = luma_column_odd[1] ? luma_band[3][5 + lane] : luma_band[3][3 + lane];
 
     for (genvar t = 0; t < 12; t++) begin : g_tap
       localparam int DX = luma_dx(t);
       localparam int DY = luma_dy(t);
+      localparam int A_GROUP = (DY == 0) ? 1 : 2;
+      localparam int B_GROUP = (DY == 0) ? 1 : 0;
 
-      assign step_luma_a[lane][t] = luma_column_odd[lane][0] ? luma_band[3 + DY][5 + lane + DX] : luma_band[3 + DY][3 + lane + DX];
-      assign step_luma_b[lane][t] = luma_column_odd[lane][1] ? luma_band[3 - DY][5 + lane - DX] : luma_band[3 - DY][3 + lane - DX];
+      assign step_luma_a[lane][t] = luma_column_odd[A_GROUP] ? luma_band[3 + DY][5 + lane + DX] : luma_band[3 + DY][3 + lane + DX];
+      assign step_luma_b[lane][t] = luma_column_odd[B_GROUP] ? luma_band[3 - DY][5 + lane - DX] : luma_band[3 - DY][3 + lane - DX];
     end
   end
 
