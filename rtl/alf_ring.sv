@@ -324,10 +324,8 @@ module alf_ring
   );
 
   // Each block of the context takes its data selects from its own flops, and the take enables
-  // also carry context_open. The copies are kept apart in synthesis, which would otherwise merge
-  // the equal flops. The start flag is combined with each block's flop on a kept net, so that
-  // synthesis cannot share in_valid with the start flag ahead of the blocks, and in_valid meets
-  // one gate before each select.
+  // also carry context_open, so that in_valid and the start flag meet one gate before each
+  // select. The copies are kept apart in synthesis, which would otherwise merge the equal flops.
   logic [2:0][BLOCK_BITS-1:0] context_top;
   logic [2:0][BLOCK_BITS-1:0] context_middle;
   logic [2:0][BLOCK_BITS-1:0] context_bottom;
@@ -337,9 +335,6 @@ module alf_ring
     logic                  middle_ready;
     logic                  bottom_ready;
     logic                  middle_from_fill;
-    (* keep *) logic       top_take;
-    (* keep *) logic       middle_take;
-    (* keep *) logic       bottom_take;
     logic [BLOCK_BITS-1:0] top;
     logic [BLOCK_BITS-1:0] middle;
     logic [BLOCK_BITS-1:0] bottom;
@@ -362,12 +357,8 @@ module alf_ring
       middle_from_fill <= next_column_start;
     end
 
-    assign top_take = !in_start && top_ready;
-    assign middle_take = !in_start && middle_ready;
-    assign bottom_take = !in_start && bottom_ready;
-
     always_ff @(posedge top_clk) begin
-      if ((in_valid && top_take) || context_advance) begin
+      if ((in_valid && !in_start && top_ready) || context_advance) begin
         top <= context_middle[g];
       end
     end
@@ -381,7 +372,7 @@ module alf_ring
       end
 
       always_ff @(posedge middle_clk) begin
-        if ((in_valid && middle_take) || context_advance) begin
+        if ((in_valid && !in_start && middle_ready) || context_advance) begin
           if (middle_from_fill && !context_advance) begin
             middle <= block_of(first_fill_rows[g]);
           end else begin
@@ -391,7 +382,7 @@ module alf_ring
       end
 
       always_ff @(posedge bottom_clk) begin
-        if (in_valid && bottom_take) begin
+        if (in_valid && !in_start && bottom_ready) begin
           if (bottom_from_stage) begin
             bottom <= block_of(stage_rows[g]);
           end else begin
@@ -410,7 +401,7 @@ module alf_ring
       end
 
       always_ff @(posedge middle_clk) begin
-        if ((in_valid && middle_take) || context_advance) begin
+        if ((in_valid && !in_start && middle_ready) || context_advance) begin
           if (middle_from_fill && !context_advance) begin
             middle <= first_from_store ? store_blocks[store_odd] : in_block;
           end else begin
@@ -420,7 +411,7 @@ module alf_ring
       end
 
       always_ff @(posedge bottom_clk) begin
-        if (in_valid && bottom_take) begin
+        if (in_valid && !in_start && bottom_ready) begin
           bottom <= in_block;
         end
       end
@@ -443,7 +434,6 @@ module alf_ring
 
   for (genvar g = 0; g < 3; g++) begin : g_extra
     logic                  extra_ready;
-    (* keep *) logic       extra_take;
     logic [BLOCK_BITS-1:0] row;
     logic [BLOCK_BITS-1:0] row_in;
 
@@ -456,8 +446,6 @@ module alf_ring
       end
     end
 
-    assign extra_take = !in_start && extra_ready;
-
     if (g == 2) begin : g_newest
       assign row_in = in_block;
     end else begin : g_older
@@ -465,7 +453,7 @@ module alf_ring
     end
 
     always_ff @(posedge extra_clk) begin
-      if (in_valid && extra_take) begin
+      if (in_valid && !in_start && extra_ready) begin
         row <= row_in;
       end
     end
