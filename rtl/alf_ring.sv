@@ -323,9 +323,10 @@ module alf_ring
     .gated_clk   (bottom_clk)
   );
 
-  // Each block of the context takes its data selects from its own flops, and the take enables
-  // also carry context_open, so that in_valid and the start flag meet one gate before each
-  // select. The copies are kept apart in synthesis, which would otherwise merge the equal flops.
+  // Each block of the context takes its data selects from its own flops, and its take enable
+  // from a flop that also carries context_open, so that the late in_valid and start flag only
+  // meet one registered bit for each block. The copies are kept apart in synthesis, which would
+  // otherwise merge the equal flops.
   logic [2:0][BLOCK_BITS-1:0] context_top;
   logic [2:0][BLOCK_BITS-1:0] context_middle;
   logic [2:0][BLOCK_BITS-1:0] context_bottom;
