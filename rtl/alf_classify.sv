@@ -14,43 +14,57 @@ module alf_classify (
   localparam int WIDTH = 17;
   localparam int FIRST_ROWS = 7;
 
-  // corrections 0 and 1 form an extra row, the next ones fill the slots of the first tree and
-  // the last ones wait for the second tree
-  localparam int FIRST_SLOTS = 33 - FIRST_ROWS;
-  localparam int LATE_CORRECTIONS = 30 - FIRST_SLOTS;
-
   localparam int VERTICAL = 0;
   localparam int HORIZONTAL = 1;
   localparam int DIAGONAL0 = 2;
   localparam int DIAGONAL1 = 3;
 
-  // |2 * middle - first - second| as a sign and the magnitude in ones' complement, so that the
-  // true magnitude is the returned value plus the sign
-  // 2 * middle - first - second is formed as 2 * middle + 1 + ~first + ~second + 1 in one 3:2 row
-  // and one carry-propagate addition, with the two ones in the free lowest bits of the rows.
-  function automatic logic [11:0] laplacian(logic [9:0] middle, logic [9:0] first, logic [9:0] second);
+  // |2 * middle - first - second|
+  // The 3:2 row over 2 * middle + 1, ~first and ~second gives the Laplacian less one. One prefix
+  // network gives both that sum and the sum with a carry in of one, so the magnitude is either the
+  // second sum or the inverted first one, and no correction is left over for the trees.
+  function automatic logic [10:0] laplacian(logic [9:0] middle, logic [9:0] first, logic [9:0] second);
     logic [11:0] doubled;
     logic [11:0] first_inverted;
     logic [11:0] second_inverted;
     logic [11:0] row_sum;
     logic [11:0] row_carry;
+    logic [11:0] bit_propagate;
+    logic [11:0] group_propagate;
+    logic [11:0] group_generate;
+    logic [10:0] below;
     logic [11:0] difference;
     doubled = {1'b0, middle, 1'b1};
     first_inverted = ~{2'b00, first};
     second_inverted = ~{2'b00, second};
     row_sum = doubled ^ first_inverted ^ second_inverted;
-    row_carry = (doubled & first_inverted) | (doubled & second_inverted) | (first_inverted & second_inverted);
-    difference = row_sum + {row_carry[10:0], 1'b1};
-    return {difference[11], difference[10:0] ^ {11{difference[11]}}};
+    row_carry = {(doubled[10:0] & first_inverted[10:0])
+               | (doubled[10:0] & second_inverted[10:0])
+               | (first_inverted[10:0] & second_inverted[10:0]), 1'b0};
+    bit_propagate = row_sum ^ row_carry;
+    group_propagate = bit_propagate;
+    group_generate = row_sum & row_carry;
+
+    for (int span = 1; span < 12; span = span * 2) begin
+      for (int index = 0; index < 12; index++) begin
+        if ((index / span) % 2 == 1) begin
+          group_generate[index] = group_generate[index]
+                                | (group_propagate[index] & group_generate[(index / span) * span - 1]);
+          group_propagate[index] = group_propagate[index] & group_propagate[(index / span) * span - 1];
+        end
+      end
+    end
+
+    below = bit_propagate[10:0] ^ {group_generate[9:0], 1'b0};
+    difference = bit_propagate ^ {group_generate[10:0] | group_propagate[10:0], 1'b1};
+    return difference[11] ? ~below : difference[10:0];
   endfunction
 
   // Laplacians and first compression levels
   logic                                  group_enable [4];
   logic [3:0][31:0][WIDTH-1:0]           magnitude;
-  logic [3:0][31:0]                      negative;
   logic [3:0][FIRST_ROWS-1:0][WIDTH-1:0] first_sums;
   logic [3:0][FIRST_ROWS-1:0][WIDTH-1:0] stage1_rows;
-  logic [3:0][LATE_CORRECTIONS-1:0]      stage1_negative;
   logic                                  stage1_scaled;
 
   // the block next to a virtual boundary leaves out the two rows on the far side of it
@@ -64,7 +78,7 @@ module alf_classify (
     localparam int ROW = 1 + position / 4;
     localparam int COLUMN = 2 * (position % 4) + 2 - ROW % 2;
     localparam int CENTER = 10 * ROW + COLUMN;
-    logic [3:0][11:0] value;
+    logic [3:0][10:0] value;
 
     assign value[VERTICAL] = laplacian(window[CENTER], window[CENTER-10], window[CENTER+10]);
     assign value[HORIZONTAL] = laplacian(window[CENTER], window[CENTER-1], window[CENTER+1]);
@@ -72,37 +86,24 @@ module alf_classify (
     assign value[DIAGONAL1] = laplacian(window[CENTER], window[CENTER-9], window[CENTER+9]);
 
     for (genvar direction = 0; direction < 4; direction++) begin : masked
-      assign magnitude[direction][position] = group_enable[position/8] ? WIDTH'(value[direction][10:0]) : '0;
-      assign negative[direction][position] = group_enable[position/8] & value[direction][11];
+      assign magnitude[direction][position] = group_enable[position/8] ? WIDTH'(value[direction]) : '0;
     end
   end
 
-  // The ones' complement corrections go into the free carry bits of the trees. Two of them form
-  // an extra two-bit row, because the trees have one slot too few for 32 corrections.
   for (genvar direction = 0; direction < 4; direction++) begin : first_tree
-    logic [32:0][WIDTH-1:0] rows;
-
-    assign rows[31:0] = magnitude[direction];
-    assign rows[32][1] = negative[direction][0] & negative[direction][1];
-    assign rows[32][0] = negative[direction][0] ^ negative[direction][1];
-    assign rows[32][WIDTH-1:2] = '0;
-
     alf_csa_tree #(
-      .ROWS     (33),
+      .ROWS     (32),
       .WIDTH    (WIDTH),
       .OUT_ROWS (FIRST_ROWS)
     ) u_tree (
-      .rows     (rows),
-      .carry_in (negative[direction][2+:FIRST_SLOTS]),
+      .rows     (magnitude[direction]),
+      .carry_in ('0),
       .sums     (first_sums[direction])
     );
   end
 
   always_ff @(posedge clk) begin
-    for (int direction = 0; direction < 4; direction++) begin
-      stage1_rows[direction] <= first_sums[direction];
-      stage1_negative[direction] <= negative[direction][31-:LATE_CORRECTIONS];
-    end
+    stage1_rows <= first_sums;
     stage1_scaled <= vb_mode == 2'd1 || vb_mode == 2'd2;
   end
 
@@ -142,7 +143,7 @@ module alf_classify (
       .OUT_ROWS (2)
     ) u_tree (
       .rows     (stage1_rows[direction]),
-      .carry_in ({1'b0, stage1_negative[direction]}),
+      .carry_in ('0),
       .sums     (pair[direction])
     );
 
