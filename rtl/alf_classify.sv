@@ -12,7 +12,7 @@ module alf_classify (
   // Sums of 32 Laplacians of at most 2046 fit in 16 bits. Differences of two sums are taken
   // modulo 2^17, where bit 16 is their sign.
   localparam int WIDTH = 17;
-  localparam int FIRST_ROWS = 7;
+  localparam int FIRST_ROWS = 8;
 
   localparam int VERTICAL = 0;
   localparam int HORIZONTAL = 1;
@@ -60,10 +60,26 @@ module alf_classify (
     return difference[11] ? ~below : difference[10:0];
   endfunction
 
-  // Laplacians and first compression levels
+  // Four rows to two in three gate levels, because the pair sums run beside the first carries.
+  // The two free lowest bits of the carry rows take the ones of an inverted pair.
+  function automatic logic [1:0][WIDTH-1:0] compress(logic [3:0][WIDTH-1:0] rows, logic [1:0] ones);
+    logic [WIDTH-2:0] first_sum;
+    logic [WIDTH-1:0] first_carry;
+    logic [WIDTH-1:0] carry;
+    first_sum = rows[0][WIDTH-2:0] ^ rows[1][WIDTH-2:0] ^ rows[2][WIDTH-2:0];
+    first_carry = {(rows[0][WIDTH-2:0] & rows[1][WIDTH-2:0])
+                 | (rows[0][WIDTH-2:0] & rows[2][WIDTH-2:0])
+                 | (rows[1][WIDTH-2:0] & rows[2][WIDTH-2:0]), ones[0]};
+    carry = {(first_sum & rows[3][WIDTH-2:0])
+           | (first_sum & first_carry[WIDTH-2:0])
+           | (rows[3][WIDTH-2:0] & first_carry[WIDTH-2:0]), ones[1]};
+    return {carry, ((rows[0] ^ rows[1]) ^ (rows[2] ^ rows[3])) ^ first_carry};
+  endfunction
+
+  // Laplacians and first two compression levels
   logic                                  group_enable [4];
   logic [3:0][31:0][WIDTH-1:0]           magnitude;
-  logic [3:0][FIRST_ROWS-1:0][WIDTH-1:0] first_sums;
+  logic [3:0][FIRST_ROWS-1:0][WIDTH-1:0] first_rows;
   logic [3:0][FIRST_ROWS-1:0][WIDTH-1:0] stage1_rows;
   logic                                  stage1_scaled;
 
@@ -90,20 +106,20 @@ module alf_classify (
     end
   end
 
-  for (genvar direction = 0; direction < 4; direction++) begin : first_tree
-    alf_csa_tree #(
-      .ROWS     (32),
-      .WIDTH    (WIDTH),
-      .OUT_ROWS (FIRST_ROWS)
-    ) u_tree (
-      .rows     (magnitude[direction]),
-      .carry_in ('0),
-      .sums     (first_sums[direction])
-    );
+  for (genvar direction = 0; direction < 4; direction++) begin : first_levels
+    logic [15:0][WIDTH-1:0] sixteen;
+
+    for (genvar group = 0; group < 8; group++) begin : to_sixteen
+      assign sixteen[2*group+:2] = compress(magnitude[direction][4*group+:4], 2'b00);
+    end
+
+    for (genvar group = 0; group < 4; group++) begin : to_eight
+      assign first_rows[direction][2*group+:2] = compress(sixteen[4*group+:4], 2'b00);
+    end
   end
 
   always_ff @(posedge clk) begin
-    stage1_rows <= first_sums;
+    stage1_rows <= first_rows;
     stage1_scaled <= vb_mode == 2'd1 || vb_mode == 2'd2;
   end
 
@@ -137,16 +153,13 @@ module alf_classify (
 
   // every sum is Booth encoded before the ordering, so that the encoders run beside the compares
   for (genvar direction = 0; direction < 4; direction++) begin : second_tree
-    alf_csa_tree #(
-      .ROWS     (FIRST_ROWS),
-      .WIDTH    (WIDTH),
-      .OUT_ROWS (2)
-    ) u_tree (
-      .rows     (stage1_rows[direction]),
-      .carry_in ('0),
-      .sums     (pair[direction])
-    );
+    logic [3:0][WIDTH-1:0] four;
 
+    for (genvar group = 0; group < 2; group++) begin : to_four
+      assign four[2*group+:2] = compress(stage1_rows[direction][4*group+:4], 2'b00);
+    end
+
+    assign pair[direction] = compress(four, 2'b00);
     assign total[direction] = 16'(pair[direction][0] + pair[direction][1]);
 
     alf_booth_encode #(
@@ -159,37 +172,13 @@ module alf_classify (
     );
   end
 
-  // sumH - sumV and sumD1 - sumD0 from the carry-save pairs, where the two slots add the 2 that
-  // completes the inverted pair
-  alf_csa_tree #(
-    .ROWS     (4),
-    .WIDTH    (WIDTH),
-    .OUT_ROWS (2)
-  ) u_hv_difference (
-    .rows     ({~pair[VERTICAL][1], ~pair[VERTICAL][0], pair[HORIZONTAL][1], pair[HORIZONTAL][0]}),
-    .carry_in (2'b11),
-    .sums     (hv_difference_rows)
-  );
-
-  alf_csa_tree #(
-    .ROWS     (4),
-    .WIDTH    (WIDTH),
-    .OUT_ROWS (2)
-  ) u_d_difference (
-    .rows     ({~pair[DIAGONAL0][1], ~pair[DIAGONAL0][0], pair[DIAGONAL1][1], pair[DIAGONAL1][0]}),
-    .carry_in (2'b11),
-    .sums     (d_difference_rows)
-  );
-
-  alf_csa_tree #(
-    .ROWS     (4),
-    .WIDTH    (WIDTH),
-    .OUT_ROWS (2)
-  ) u_hv_sum (
-    .rows     ({pair[VERTICAL], pair[HORIZONTAL]}),
-    .carry_in (2'b00),
-    .sums     (hv_sum_rows)
-  );
+  // sumH - sumV and sumD1 - sumD0 from the carry-save pairs, where the two ones complete the
+  // inverted pair
+  assign hv_difference_rows = compress({~pair[VERTICAL][1], ~pair[VERTICAL][0],
+                                        pair[HORIZONTAL][1], pair[HORIZONTAL][0]}, 2'b11);
+  assign d_difference_rows = compress({~pair[DIAGONAL0][1], ~pair[DIAGONAL0][0],
+                                       pair[DIAGONAL1][1], pair[DIAGONAL1][0]}, 2'b11);
+  assign hv_sum_rows = compress({pair[VERTICAL], pair[HORIZONTAL]}, 2'b00);
 
   assign hv_difference = hv_difference_rows[0] + hv_difference_rows[1];
   assign d_difference = d_difference_rows[0] + d_difference_rows[1];
