@@ -1,6 +1,7 @@
 source flow/open.tcl
 open_stage $::env(FLOW_BUILD)/4_place.odb
 set_dont_use $::env(FLOW_DONT_USE)
+unset_dont_use [get_lib_cells SDFH*]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -152,9 +153,13 @@ foreach inst [$block getInsts] {
 # Root nets keep the default rule: the tree's double-spacing rule can stop repair_timing (ODB-0445).
 # The builder's own clusters reached 50 um across, and leaf buffers then spread the arrivals inside
 # one gate's subtree by up to 108 ps; clusters of 20 um and 12 sinks halved that spread.
+# With the gates' insertion delay counted, the builder gave the free registers a tree of their own
+# that parted from the gates' tree at the port, so no path between the two had reconvergence
+# credit, and the gated registers were clocked 80 to 95 ps before the free ones on route_5. One tree
+# serves both here, and the balancing below delays the branches that come early.
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_$flop_vt \
   -sink_clustering_enable -sink_clustering_max_diameter 20 -sink_clustering_size 12 \
-  -repair_clock_nets -apply_ndr none
+  -repair_clock_nets -apply_ndr none -no_insertion_delay
 
 # each SRAM clock pin on the nearest leaf buffer of its clock; it moves up the tree further below
 set macro_buffer [$db findMaster BUFx8_ASAP7_75t_$flop_vt]
@@ -272,9 +277,33 @@ proc delay_clock_pin {iterm master name} {
   $buffer setPlacementStatus PLACED
 }
 
-# branches: every gate, and every leaf buffer of the register tree
+# a buffer of its own for registers that share a leaf with gates or buffers
+proc delay_register_group {iterms master name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set out [odb::dbNet_create $block ${name}_out]
+  $out setSigType CLOCK
+  [$buffer findITerm A] connect [[lindex $iterms 0] getNet]
+  [$buffer findITerm Y] connect $out
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+    $iterm disconnect
+    $iterm connect $out
+  }
+  $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  return [$buffer findITerm A]
+}
+
+# Branches: every gate, every leaf buffer of the register tree, and the registers on a leaf that
+# also feeds gates or buffers, in groups without a pin of their own until first delayed.
 proc clock_branches {net} {
   set branches {}
+  set registers {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
@@ -295,6 +324,15 @@ proc clock_branches {net} {
       } else {
         lappend branches {*}[clock_branches $output]
       }
+    } elseif {![[$inst getMaster] isBlock]} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $registers] > 0 && [llength $branches] > 0} {
+    # groups of the gates' size, so that one BUFx4 drives each
+    set span [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    foreach group [split_sinks $registers 12 $span] {
+      lappend branches [list group $group] $group
     }
   }
   return $branches
@@ -317,12 +355,19 @@ for {set round 0} {$round < 12} {incr round} {
     set first_means $sorted
   }
   set delayed 0
-  foreach {pin mean} $means {
-    if {$target - $mean > 15.0} {
-      delay_clock_pin $pin $balance_buffer clock_balance_[incr balance_count]
+  set next {}
+  foreach {pin sinks} $branches {
+    if {[dict exists $means $pin] && $target - [dict get $means $pin] > 15.0} {
+      if {[lindex $pin 0] eq "group"} {
+        set pin [delay_register_group [lindex $pin 1] $balance_buffer clock_balance_[incr balance_count]]
+      } else {
+        delay_clock_pin $pin $balance_buffer clock_balance_[incr balance_count]
+      }
       incr delayed
     }
+    lappend next $pin $sinks
   }
+  set branches $next
   if {$delayed == 0} {
     break
   }
@@ -434,8 +479,10 @@ estimate_parasitics -placement
 # setup, then hold with margin, at both corners. The delay cells, which the platform's *xp* pattern
 # bars, give more delay per cell than buffers and are let back for hold.
 # The clock-gate enables from the input stream cannot be mended by sizing, and the repair went on
-# for over a thousand passes without gain, so the passes are bounded.
-repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes 300 -verbose
+# for over a thousand passes without gain, so the passes are bounded. The iterations are bounded
+# too: cts_11 ended by itself after 1,200, and cts_12 was still at the same worst slack after 2,000,
+# each taking two seconds. The global route stage repairs again.
+repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes 300 -max_iterations 1200 -verbose
 # Hold runs with the scan enable free, so that the shift paths from flop to flop are repaired too.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_case_analysis $scan_controls

@@ -2,9 +2,6 @@ source flow/open.tcl
 set ::clock_tree_built 1
 open_stage $::env(FLOW_BUILD)/6_route.odb
 set_dont_use $::env(FLOW_DONT_USE)
-
-# Scan flops keep their scan pins when resized, so their drive is free from here on. Left at x1,
-# the stream position registers gave 228 ps slews into 700 register selects on route_5.
 unset_dont_use [get_lib_cells SDFH*]
 source flow/summary.tcl
 
@@ -42,12 +39,6 @@ foreach net [$block getNets] {
       odb::dbWire_destroy $wire
     }
   }
-}
-
-# one tie cell for each load; synthesis left one tie-low and one tie-high cell for about 200 SRAM
-# data pins each, and the tie-low net slewed at 13 ns (signoff_3)
-foreach {tie pin} {TIELOx1 L TIEHIx1 H} {
-  repair_tie_fanout -separation 2 [lindex [get_lib_pins */${tie}_ASAP7_75t_L/$pin] 0]
 }
 
 set_global_routing_layer_adjustment M2-M7 0.15

@@ -1,11 +1,22 @@
 source flow/open.tcl
 open_stage $::env(FLOW_BUILD)/4_global.odb
+set_dont_use $::env(FLOW_DONT_USE)
+
+# Scan flops keep their scan pins when resized, so their drive is free. Held at x1, the stream
+# position registers slewed at 228 ps into 700 register selects on route_5.
+unset_dont_use [get_lib_cells SDFH*]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+
+# One tie cell for each load. Synthesis left one tie-low and one tie-high cell for about 200 SRAM
+# pins and the reset synchronizer's set pins each, and the tie-low net slewed at 13 ns (signoff_3).
+foreach {tie pin} {TIELOx1 L TIEHIx1 H} {
+  repair_tie_fanout -separation 2 [lindex [get_lib_pins */${tie}_ASAP7_75t_L/$pin] 0]
+}
 
 # electrical repair and legalization
 estimate_parasitics -placement
