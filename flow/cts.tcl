@@ -318,7 +318,16 @@ proc clock_branches {net} {
       if {$output eq "NULL"} {
         continue
       }
-      set loads [lmap load [$output getITerms] {expr {[$load isInputSignal] ? [[[$load getInst] getMaster] getName] : [continue]}}]
+      # A leaf with a dummy load counted as an upper net in cts_12, and its registers were left
+      # 170 ps early.
+      set loads {}
+      foreach load [$output getITerms] {
+        set load_inst [$load getInst]
+        if {[$load isInputSignal] && !([string match BUFx* [[$load_inst getMaster] getName]]
+            && [[$load_inst findITerm Y] getNet] eq "NULL")} {
+          lappend loads [[$load_inst getMaster] getName]
+        }
+      }
       if {[lsearch -glob $loads BUFx*] < 0 && [lsearch -glob $loads ICG*] < 0} {
         lappend branches $iterm [clock_sinks $output]
       } else {
