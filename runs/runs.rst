@@ -369,3 +369,30 @@ only indicative.
      - 257 edges at the fresh global route
      - 0
      - 36,986 (design area)
+   * - place_14
+     - place_13's global placement (RTL of e339747) through the placement stage of 33a84ce
+     - detailed placement
+     - -5.3 (repair log)
+     - -1.1
+     - not recorded
+     - not routed
+     - not routed
+     - 34,156 (design area)
+   * - cts_12
+     - place_14 through the tree stage of 33a84ce without its later group split and bound
+     - clock tree, balanced and repaired
+     - -141.5
+     - -38.4
+     - +5.8 (fast +0.9)
+     - not routed
+     - not routed
+     - 37,082 (design area)
+   * - place_15
+     - RTL and scripts of 33a84ce (RTL of 423a012)
+     - detailed placement
+     - -11.4 (repair log)
+     - -1.1
+     - not recorded
+     - not routed
+     - not routed
+     - 34,512 (design area)
