@@ -438,6 +438,7 @@ set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $regi
 set macro_target [expr {$register_mean - 40.0}]
 puts [format "core_clk registers: mean fast arrival %.1f ps, macro target %.1f ps" $register_mean $macro_target]
 
+set macro_pins {}
 set macro_masters [lsort -unique [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]}
 }]]
@@ -481,9 +482,33 @@ foreach master $macro_masters {
       report_tns -max
     }
     puts [format "%s: fast arrival %.1f to %.1f ps, %d levels up" [get_full_name $pin] $start [fast_arrival $pin] $level]
+    lappend macro_pins $pin $own_buffer
   }
 }
 estimate_parasitics -placement
+
+# With one tree the balancing delays the free registers towards the gates' branches, and the SRAM
+# pins, hung on the leaves, are left ahead: on cts_12 a stripe buffer's write clock saw the edge at
+# 366 ps and the register that launches its address at 533 ps. A pin that leads its target by more
+# than 15 ps at the fast corner gets a buffer ahead of its own buffer, one a round.
+set macro_delays 0
+for {set round 0} {$round < 12} {incr round} {
+  set delayed 0
+  foreach {pin own_buffer} $macro_pins {
+    if {[fast_arrival $pin] < $macro_target - 15.0} {
+      delay_clock_pin [$own_buffer findITerm A] $balance_buffer macro_delay_[incr macro_delays]
+      incr delayed
+    }
+  }
+  if {$delayed == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+foreach {pin own_buffer} $macro_pins {
+  puts [format "%s: fast arrival %.1f ps against %.1f" [get_full_name $pin] [fast_arrival $pin] $macro_target]
+}
+puts "macro clock delay buffers: $macro_delays"
 
 # setup, then hold with margin, at both corners. The delay cells, which the platform's *xp* pattern
 # bars, give more delay per cell than buffers and are let back for hold.
