@@ -491,11 +491,21 @@ estimate_parasitics -placement
 # pins, hung on the leaves, are left ahead: on cts_12 a stripe buffer's write clock saw the edge at
 # 366 ps and the register that launches its address at 533 ps. A pin that leads its target by more
 # than 15 ps at the fast corner gets a buffer ahead of its own buffer, one a round.
+# The path iterator sees arrivals only once timing is brought up to date.
+proc macro_arrival {pin} {
+  report_tns -max
+  set time [fast_arrival $pin]
+  if {$time eq {}} {
+    error "no fast-corner arrival at [get_full_name $pin]"
+  }
+  return $time
+}
+
 set macro_delays 0
 for {set round 0} {$round < 12} {incr round} {
   set delayed 0
   foreach {pin own_buffer} $macro_pins {
-    if {[fast_arrival $pin] < $macro_target - 15.0} {
+    if {[macro_arrival $pin] < $macro_target - 15.0} {
       delay_clock_pin [$own_buffer findITerm A] $balance_buffer macro_delay_[incr macro_delays]
       incr delayed
     }
@@ -506,7 +516,7 @@ for {set round 0} {$round < 12} {incr round} {
   estimate_parasitics -placement
 }
 foreach {pin own_buffer} $macro_pins {
-  puts [format "%s: fast arrival %.1f ps against %.1f" [get_full_name $pin] [fast_arrival $pin] $macro_target]
+  puts [format "%s: fast arrival %.1f ps against %.1f" [get_full_name $pin] [macro_arrival $pin] $macro_target]
 }
 puts "macro clock delay buffers: $macro_delays"
 
