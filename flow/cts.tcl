@@ -333,7 +333,8 @@ proc clock_branches {net} {
       } else {
         lappend branches {*}[clock_branches $output]
       }
-    } elseif {![[$inst getMaster] isBlock]} {
+    } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      # the builder's dummy loads include inverters, which are no registers
       lappend registers $iterm
     }
   }
@@ -393,6 +394,18 @@ append_report $summary {
       [lindex $sorted [expr {[llength $sorted] / 2}]] [lindex $sorted end]]
   }
 }
+# The fabric clock is not balanced, but the builder also hangs registers on its upper nets: on
+# cts_14 one of them took 124 ps of slew from a net that crossed 100 um of the core. Such registers
+# get a BUFx4 of their own for each group, as on the core clock.
+set fabric_groups 0
+foreach {pin sinks} [clock_branches [[$block findBTerm fabric_clk] getNet]] {
+  if {[lindex $pin 0] eq "group"} {
+    delay_register_group [lindex $pin 1] $balance_buffer fabric_group_[incr fabric_groups]
+  }
+}
+puts "fabric_clk register groups on upper nets: $fabric_groups"
+estimate_parasitics -placement
+
 timing_summary "after balancing" $summary
 
 # worst slew at the register and macro clock pins
