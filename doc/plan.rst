@@ -615,15 +615,18 @@ of that picture changed, and those are unspecified.
 The tree stage clones each gate by location, one gate for every group of at
 most 12 registers within 20 um, so that the gates sit at the leaf level of
 the tree and see the edge about 80 ps before their registers. Each enable
-reaches its clones through a tree of buffers. One tree serves the gates and
-the free registers, so that a path between a gated and a free register
-shares the trunk and gets its reconvergence credit. The SRAM clock pins are
+reaches its clones through a tree of buffers. The tree builder gives the
+free registers a tree of their own, with delay buffers at its root, which
+parts from the gates' tree at the port. The SRAM clock pins are
 taken off while the tree is built and hung on the nearest leaf afterwards,
-with a buffer of their own beside the pin. The tree builder does not count
-the delay behind a gate, so the stage then adds buffers ahead of every
+with a buffer of their own beside the pin. The tree builder joins the gates'
+branches and the register leaves only coarsely, so the stage then adds
+buffers ahead of every
 branch whose registers see the edge more than 15 ps before the 90th
 percentile of the branches. A branch is a gate, a leaf of free registers, or
-a group of at most 12 free registers that share a leaf with gates.
+a group of at most 12 free registers that share a leaf with gates. The SRAM
+pins are then moved up the tree or delayed, so that they lead the registers'
+mean arrival at the fast corner by 40 ps.
 In ``scan_mode`` the reset synchronizer is bypassed and ``scan_en`` opens
 every clock gate. The scan mode ``shift`` runs both clocks at 10 ns from the
 tester. The chains do not mix the two clock domains, so no lockup latch is

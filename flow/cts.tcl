@@ -153,13 +153,14 @@ foreach inst [$block getInsts] {
 # Root nets keep the default rule: the tree's double-spacing rule can stop repair_timing (ODB-0445).
 # The builder's own clusters reached 50 um across, and leaf buffers then spread the arrivals inside
 # one gate's subtree by up to 108 ps; clusters of 20 um and 12 sinks halved that spread.
-# With the gates' insertion delay counted, the builder gave the free registers a tree of their own
-# that parted from the gates' tree at the port, so no path between the two had reconvergence
-# credit, and the gated registers were clocked 80 to 95 ps before the free ones on route_5. One tree
-# serves both here, and the balancing below delays the branches that come early.
+# The builder counts the delay behind each gate and gives the free registers a tree of their own,
+# which parts from the gates' tree at the port, so paths between the two get no reconvergence
+# credit. One tree for both (-no_insertion_delay) was tried on cts_12 to cts_14 and lost at global
+# route: on the RTL of e339747 the TNS went from -160.2 to -253.2 ns before repair (route_6 against
+# route_4), because the balancing then delays every free leaf by up to seven buffers.
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_$flop_vt \
   -sink_clustering_enable -sink_clustering_max_diameter 20 -sink_clustering_size 12 \
-  -repair_clock_nets -apply_ndr none -no_insertion_delay
+  -repair_clock_nets -apply_ndr none
 
 # each SRAM clock pin on the nearest leaf buffer of its clock; it moves up the tree further below
 set macro_buffer [$db findMaster BUFx8_ASAP7_75t_$flop_vt]
@@ -500,10 +501,9 @@ foreach master $macro_masters {
 }
 estimate_parasitics -placement
 
-# With one tree the balancing delays the free registers towards the gates' branches, and the SRAM
-# pins, hung on the leaves, are left ahead: on cts_12 a stripe buffer's write clock saw the edge at
-# 366 ps and the register that launches its address at 533 ps. A pin that leads its target by more
-# than 15 ps at the fast corner gets a buffer ahead of its own buffer, one a round.
+# A pin that leads its target by more than 15 ps at the fast corner gets a buffer ahead of its own
+# buffer, one a round. With one tree for gated and free registers (cts_12) a stripe buffer's write
+# clock saw the edge at 366 ps and the register that launches its address at 533 ps.
 # The path iterator sees arrivals only once timing is brought up to date.
 proc macro_arrival {pin} {
   report_tns -max
