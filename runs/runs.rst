@@ -396,3 +396,39 @@ only indicative.
      - not routed
      - not routed
      - 34,512 (design area)
+   * - cts_13
+     - place_14 through the tree stage of 86e6d02 (one tree)
+     - clock tree, balanced and repaired
+     - -138.8
+     - -38.2
+     - +5.8 (fast +1.1)
+     - not routed
+     - not routed
+     - 37,077 (design area)
+   * - route_6
+     - cts_13 through the global route stage of 86e6d02
+     - global route with repairs
+     - -101.5 (-198.1 before repair)
+     - -93.8 (-253.2 before repair)
+     - +23.9 (fast -3.8)
+     - 143 edges
+     - not routed
+     - 37,131 (design area)
+   * - cts_14
+     - place_15 through the tree stage of 86e6d02 (one tree)
+     - clock tree, balanced and repaired
+     - -63.6
+     - -15.7
+     - +26.0 (fast +16.5)
+     - not routed
+     - not routed
+     - 37,361 (design area)
+   * - route_7
+     - cts_14 through the global route stage of 86e6d02
+     - global route with repairs; stopped on overflow before its database was written
+     - -227.1 (fast -69.3)
+     - -119.3
+     - -8.9 (fast -30.5)
+     - 301 edges
+     - not routed
+     - 37,487 (design area)
