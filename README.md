@@ -13,25 +13,24 @@ flat block on ASAP7 at 1.0 GHz with 15 SRAM macros, an AHB-Lite slave on a
 ## Targets and results
 
 Figures come from the runs named, recorded in runs/ with their commits. The
-design is not signed off. The current RTL (commit e339747) has been placed
-(place_13), taken through the tree stage of c130a47 (cts_11), globally routed
-(route_4) and detailed-routed to GDS and views with the scripts of ff13151
-(route_5). The whole sign-off run on that database is signoff_3. The repair
-stage on the routed database is now in the chain to `final`. Its run of
-8893df6 on route_5 (eco_3) repaired on the extracted parasitics and routed
-the block again; the whole sign-off has not been run on its result, so
-signoff/pending holds the figures of signoff_3.
+design is not signed off. The RTL is frozen at commit 423a012, whose bench,
+coverage and mutant runs pass (bench_4). It has been placed (place_15) and
+taken through the tree and global route stages of 86e6d02 (cts_14, route_7),
+but not yet routed. The routed GDS, the views and the whole sign-off run are
+those of the previous RTL (e339747): route_5 with the scripts of ff13151, and
+signoff_3 on it, whose figures signoff/pending holds. Where a row names
+signoff_3 or route_5, the figure is of that RTL.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 ns | routed and extracted: setup WNS -218.5 ps, TNS -213.7 ns, 4,867 endpoints; met at TT (+22.4 ps) and FF (+95.7 ps). After the repair stage and a second route: -166.7 ps, TNS -109.6 ns | route_5, signoff_3; eco_3 |
+| core clock at SS, 0.63 V, 100 C | 1.0 ns | e339747 routed and extracted: setup WNS -218.5 ps, TNS -213.7 ns, 4,867 endpoints; met at TT (+22.4 ps) and FF (+95.7 ps). After the repair stage and a second route: -166.7 ps, TNS -109.6 ns. 423a012 at global route with the single clock tree: -227.1 ps, TNS -119.3 ns, and -69.3 ps at FF | route_5, signoff_3; eco_3; route_7 |
 | hold, every corner | met | met at SS and TT in both modes; -15.4 ps at FF in both modes (17 SRAM write data endpoints). After the repair stage and a second route: -0.9 ps at SS, -42.4 ps at FF | signoff_3; eco_3 |
-| throughput | one block per 8 cycles | 8.000 cycles per block in steady state | signoff_3, bench run `workload` |
-| latency without stalls | at most 28 cycles | 28, and 44 including waits | signoff_3, bench run `workload` |
-| bench | bit-exact and cycle-exact | 12 of 12 runs pass, and the gate-level runs of the synthesized netlist | signoff_3 |
-| mutants | 85% of all, 70% of control | 26 of 30 (86.7%), 16 of 20 (80%) | signoff_3 |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | signoff_3 |
-| cells | about 50,000 planned | 107,094 synthesized, 121,863 placed | signoff_3, place_13 |
+| throughput | one block per 8 cycles | 8.000 cycles per block in steady state | bench_4, bench run `workload` |
+| latency without stalls | at most 28 cycles | 28, and 44 including waits | bench_4, bench run `workload` |
+| bench | bit-exact and cycle-exact | 12 of 12 runs pass on 423a012; the gate-level runs of the synthesized netlist pass on e339747 | bench_4; signoff_3 |
+| mutants | 85% of all, 70% of control | 27 of 30 (90.0%), 17 of 20 (85.0%) | bench_4 |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | bench_4 |
+| cells | about 50,000 planned | 109,060 synthesized, 124,660 placed (423a012) | bench_4, place_15 |
 | utilization at start | 53% | 53.0% | place_13, and on route_5 |
 | outline | about 2:1, long side west to east | core 350.1 x 175.0 um, aspect 2.00 | place_13, and on route_5 |
 | SLVT share | at most 25% of cells | 15.5% routed | route_5 (`scripts/check_floorplan.tcl`) |
@@ -50,17 +49,21 @@ Closed:
   design review table with both reviews (`doc/`), the reference model
   (`model/`) and the bench cases (`tests/cases/`, written by
   `tests/gen_cases.py`).
-- Full RTL at size with two luma lanes. The top-level bench passes all
-  twelve runs, on the RTL and on the synthesized netlist. Coverage and
-  mutants pass in CI; the four survivors over all modules and four in
-  control logic are listed in runs/bench_2.rst and runs/bench_3.rst.
+- Full RTL at size with two luma lanes, frozen at commit 423a012. Its
+  changes answer route_5's timing without changing any port's behaviour in
+  any cycle: registered and copied selects for the window, ring, stream
+  position and queue, and a shallower first classifier stage. The top-level
+  bench passes all twelve runs, coverage is 99.7% of lines and 99.5% of
+  branches, and mutants pass at 90% and 85% (bench_4, whose weaknesses and
+  six survivors are listed there). The gate-level runs of the synthesized
+  netlist passed last on e339747 (signoff_3).
 - Constraints for the `func` and `shift` modes, ORFS synthesis at the slow
   corner without the withdrawn 256x256 macro, and the team's floorplan, power
   grid, placement, clock tree, routing, repair and finishing stages, with
   eight scan chains. On place_13, `signoff run --early` passes and
   `scripts/check_floorplan.tcl` holds the placement to the floorplan, scan and
   SLVT targets.
-- A routed GDS of the current RTL (route_5) without router violations, whose
+- A routed GDS of the previous RTL, e339747 (route_5), without router violations, whose
   whole sign-off run (signoff_3) passes LVS, DRC, routing, the power grid, IR
   drop, equivalence, crossings, gate-level simulation, port-register skew and
   clock-pin slew. On it the floorplan check, the scan shift simulation
@@ -68,35 +71,38 @@ Closed:
 
 Open (also in signoff/pending, whose figures are those of signoff_3 on
 route_5):
-- Setup at the slow corner: -218.5 ps, 4,867 endpoints. The largest shares
-  are `in_valid` into the ring's context registers, the stream position
-  registers into the context selects of the ring and the window, and the
-  classifier's first stage (runs/route_5.rst). The repair stage takes the
-  figure to -116.8 ps on route_5's wires, but its second route, a whole one
-  because the router of this release has no incremental mode, gives back
-  50 ps (-166.7 ps, eco_3).
+- The frozen RTL is not routed. With one clock tree for gated and free
+  registers (the tree stage of 86e6d02) it reached -227.1 ps and -119.3 ns
+  at global route, with -69.3 ps of setup at FF, 301 overflowed edges and
+  hold misses at both corners (route_7). On the old RTL the same tree stage
+  lost 19.5 ns of TNS at global route against the separate trees
+  (runs/route_7.rst), so the tree stage went back to them (fe8ff0f). That
+  stage has not run on the frozen RTL. The fast-corner setup miss was not
+  looked into.
+- Setup at the slow corner on route_5: -218.5 ps, 4,867 endpoints. On the
+  frozen RTL the largest shares at global route are `in_valid` and the start
+  flag into the ring's context registers, the classifier's first stage, and
+  paths inside the engine queue (runs/route_7.rst). The repair stage took
+  route_5 to -116.8 ps, but its second route, a whole one because the router
+  of this release has no incremental mode, gave back 50 ps (-166.7 ps, eco_3).
+- Routed setup came out 118 ps worse than the global route's estimate on
+  route_5. Extracted wire capacitance was a median 1.15 times the estimate on
+  nets above 3 fF (runs/cts_12.rst).
 - Hold at the fast corner: -15.4 ps on 17 SRAM write data endpoints on
   route_5; -42.4 ps after the repair stage's second route (eco_3), whose
   hold repair kept only 10 ps of margin.
 - Slew: 658 pins at SS on route_5, led by a tie-low cell that drove 205
-  loads (the repair stage now gives every load its own tie cell, eco_3) and
-  the core reset synchronizer's set pins (0.80 ns).
+  loads, which also drove the core reset synchronizer's unused set pins
+  (0.80 ns). The placement stage now gives every tie load its own cell.
 - The clock trees miss the plan's budget on route_5: core_clk insertion
   605.6 ps against 600 ps and register skew 131.4 ps against 100 ps. Gated
-  and ungated registers sit on separate trees that share only the port, so
-  the 5% derates act on the whole insertion of both (runs/cts_10.rst).
-- The design is about 2.4 times the planned 50,000 cells.
-- RTL freeze is not declared. The routed timing calls for RTL changes in the
-  classifier's first stage and in the decode of the context selects, which
-  are not made yet (runs/route_5.rst).
+  and free registers sit on separate trees that share only the port, so the
+  5% derates act on the whole insertion of both (runs/cts_10.rst,
+  runs/cts_12.rst).
+- The design is about 2.5 times the planned 50,000 cells.
 - `make signoff` has not been run as one command from a clean checkout;
   signoff_3 ran it on a build folder whose stages were cached.
-- CI took 72 minutes at its last landing, against the 20-minute aim, most of
-  it in the flow through placement. CI's flow now stops at a global placement
-  without the timing-driven passes (`make check-place`). On this machine the
-  floorplan, power grid, that placement, the floorplan check and the early
-  run took 12 minutes at four threads after a 10-minute synthesis, so CI is
-  expected at about 25 minutes; its time in CI is not yet known.
+- CI's time at its last landing was 1,264 s, against the 20-minute aim.
 
 ## Use
 
