@@ -111,3 +111,21 @@ parasitics, before repair (one path per endpoint, 3,446 endpoints):
 
 Not run: the detailed route of either database, and the tree and global
 route stages of fe8ff0f.
+
+A short run of fe8ff0f's tree stage on place_15 was stopped at the start of
+its setup repair. It built the separate trees, balanced 1,447 branches with
+722 buffers (branch means 480.8 to 565.0 ps), gave the one fabric_clk
+register on an upper net its own buffer, and left the slow-corner setup at
+-485.3 ps before repair. Its SRAM step put 4 delay buffers in, but four
+macros stayed late against the fast-corner target of 243.2 ps, because the
+move up the tree was refused (a single driver or the 40 um wire rule):
+
+::
+
+   u_coef.u_coef_bank0.u_macro/clk                          365.4 ps
+   u_coef.u_coef_bank1.u_macro/clk                          364.6 ps
+   u_stripe.u_line_store.g_luma_group[1].u_luma_ls1.u_macro/clk  308.3 ps
+   u_stripe.u_line_store.g_luma_group[0].u_luma_ls0.u_macro/clk  298.1 ps
+
+Each input of those macros then needs about 55 to 120 ps more hold than the
+plan's budget allows for.
