@@ -118,7 +118,8 @@ its setup repair. It built the separate trees, balanced 1,447 branches with
 register on an upper net its own buffer, and left the slow-corner setup at
 -485.3 ps before repair. Its SRAM step put 4 delay buffers in, but four
 macros stayed late against the fast-corner target of 243.2 ps, because the
-move up the tree was refused (a single driver or the 40 um wire rule):
+move up the tree was refused, either because the net above had no single
+buffer driving it or because of the 40 um wire rule:
 
 ::
 
