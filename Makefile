@@ -1,7 +1,7 @@
 SIGNOFF_CONFIG := signoff/vvc_alf.toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: all cases check-cases model-test bench coverage mutants early fourstate scan-shift ci signoff \
+.PHONY: all cases check-cases pin-table model-test bench coverage mutants early fourstate scan-shift ci signoff \
 	check-final scan-shift-final
 
 all: place-timing
@@ -43,6 +43,10 @@ scan-shift: place
 # every landing
 ci:
 	scripts/ci.sh
+
+# the integration notes' pin order table against the file that the floorplan reads
+pin-table:
+	python3 scripts/pin_table.py --check
 
 # own checks on the routed database
 check-final: final

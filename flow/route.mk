@@ -18,15 +18,15 @@ ROUTE_THREADS := 14
 route: global-route
 	$(call openroad_stage,route,flow/route.tcl,$(FLOW_BUILD)/6_route.odb,$(FLOW_BUILD)/6_global.odb $(ROUTE_COMMON),$(ROUTE_THREADS))
 
-# Repair on the extracted routed database: flavour swaps, then, with FLOW_ECO_REROUTE=1, sizing and
-# buffering with a second detailed route for what the swaps leave. The second part is off by default:
-# it adds a whole detailed route (about 110 minutes on 14 threads) to a run that already takes about
-# six hours from a clean checkout. The stage's hash carries the setting.
+# Repair on the extracted routed database: flavour swaps, then, with FLOW_ECO_REROUTE=1, the metal
+# ECO of flow/eco_metal.tcl for what the swaps leave. The second part is off by default, because
+# its detailed route takes about as long as the first (about 110 minutes on 14 threads) in a run
+# that already takes about six hours from a clean checkout. The stage's hash carries the setting.
 FLOW_ECO_REROUTE ?= 0
 export FLOW_ECO_REROUTE
 eco: private FLOW_SETTINGS += eco_reroute=$(FLOW_ECO_REROUTE)
 eco: route
-	$(call openroad_stage,eco,flow/eco.tcl,$(FLOW_BUILD)/6_eco.odb,$(FLOW_BUILD)/6_route.odb $(ROUTE_COMMON) flow/extract.tcl,$(ROUTE_THREADS))
+	$(call openroad_stage,eco,flow/eco.tcl,$(FLOW_BUILD)/6_eco.odb,$(FLOW_BUILD)/6_route.odb $(ROUTE_COMMON) flow/extract.tcl flow/eco_metal.tcl,$(ROUTE_THREADS))
 
 final: eco
 	$(call openroad_stage,final,flow/finish.tcl,$(FLOW_BUILD)/6_final.odb,$(FLOW_BUILD)/6_eco.odb $(ROUTE_COMMON))

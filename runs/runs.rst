@@ -531,3 +531,12 @@ only indicative.
      - as route_10
      - DRC and LVS pass; routing rules not run
      - 35,980 (design area), SLVT 17.3%
+   * - eco_6
+     - eco_5's database through ``flow/eco_metal.tcl`` (committed with this record), from a probe
+     - metal ECO repaired and legalized; detailed route stopped in its first pass (memory)
+     - -69.5 estimated (fast +111.7)
+     - -14.2 estimated
+     - +12.2 (fast +10.2) estimated
+     - as route_10
+     - not routed
+     - 36,015 (design area)
