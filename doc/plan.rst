@@ -908,6 +908,13 @@ estimated signal wire capacitance by 1.15, the median ratio of extracted to
 estimated capacitance on nets above 3 fF (route_5), and repairs with 30 ps.
 The block is then routed afresh before hold repair, because the incremental
 routes that follow each repair detour round the congestion (route_8).
-Hold is repaired with 20 ps at the tree stage and 15 ps at global route. A
-repair on the routed design that needs a second detailed route keeps 40 ps of
-hold margin, because a whole route moved hold by 40 ps (eco_3).
+Hold is repaired with 20 ps at the tree stage and 15 ps at global route.
+
+The repair on the routed design first swaps flavours, which keeps every wire.
+What is left goes to a metal ECO: electrical repair, hold, then setup, on the
+extracted parasitics of the nets that stay, and a detailed route from the
+kept wires. Hold is repaired there with 10 ps, ahead of setup. A whole route
+moved hold by 40 ps (eco_3), but a 20 ps hold margin repaired after setup
+already cost 60 ps at the slow corner (eco_6), and the metal ECO keeps the
+global routes of every net that it does not change. The hold movement of
+the metal ECO's route has not yet been measured.
