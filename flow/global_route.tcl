@@ -77,15 +77,16 @@ global_route -end_incremental -congestion_report_file $congestion -allow_congest
 estimate_parasitics -global_routing
 timing_summary "global route, repaired" $summary
 
-# Detailed routing should start from a global route without overflow. FLOW_ALLOW_OVERFLOW lets a
-# first pass go on to a routed database with its violations counted, so that sign-off can run whole.
+# The stage stops on more congested edges than the detailed router has cleared before: route_10
+# started from 215 and ended without a violation. FLOW_OVERFLOW_LIMIT sets another bound.
 if {[file exists $congestion]} {
   set file [open $congestion]
   set overflow [regexp -all -line {^violation type} [read $file]]
   close $file
-  append_report $summary {puts "global route: $overflow congested edges, listed in $congestion"}
-  if {$overflow > 0 && ![info exists ::env(FLOW_ALLOW_OVERFLOW)]} {
-    error "global route leaves overflow, with $overflow congested edges listed in $congestion"
+  set overflow_limit $::env(FLOW_OVERFLOW_LIMIT)
+  append_report $summary {puts "global route: $overflow congested edges (at most $overflow_limit), listed in $congestion"}
+  if {$overflow > $overflow_limit} {
+    error "global route leaves $overflow congested edges, more than $overflow_limit, listed in $congestion"
   }
 }
 

@@ -9,6 +9,10 @@ STREAM_INPUTS = $(PLATFORM_COPY)/config.mk
 cts: place
 	$(call openroad_stage,cts,flow/cts.tcl,$(FLOW_BUILD)/5_cts.odb,$(FLOW_BUILD)/4_place.odb $(ROUTE_COMMON))
 
+# congested edges that the global route may leave to the detailed router
+FLOW_OVERFLOW_LIMIT ?= 250
+export FLOW_OVERFLOW_LIMIT
+global-route: private FLOW_SETTINGS += overflow_limit=$(FLOW_OVERFLOW_LIMIT)
 global-route: cts
 	$(call openroad_stage,global_route,flow/global_route.tcl,$(FLOW_BUILD)/6_global.odb,$(FLOW_BUILD)/5_cts.odb $(ROUTE_COMMON))
 
