@@ -540,3 +540,12 @@ only indicative.
      - as route_10
      - not routed
      - 36,015 (design area)
+   * - release_1
+     - f8dbe7c, clean checkout, ``make signoff``
+     - global route; stopped on 183 congested edges
+     - -282.9
+     - -119.7
+     - -4.4 at FF
+     - 183 edges
+     - not routed
+     - 35,978 (design area)
