@@ -115,18 +115,19 @@ Open (signoff/pending lists each miss with its figure):
 
 | command | does |
 |---|---|
-| `make ci` | the test command: model self-checks, case regeneration, the sign-off bench, the four-state check, coverage, mutants, the flow through CI's global placement with the floorplan check, and the early sign-off run on that placement |
+| `make ci` | the test command: model self-checks, case regeneration, the pin order table, the sign-off bench, the four-state check, coverage, mutants, the flow through CI's global placement with the floorplan check, and the early sign-off run on that placement |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place-timing` | synthesis, global placement, repair and legalization, and the placed timing report |
 | `make check-place`, `make check-floorplan` | CI's global placement, which leaves out the timing-driven passes, and the floorplan, scan and SLVT targets on it |
 | `make cts`, `make global-route`, `make route` | clock tree, global route with repairs, detailed route |
-| `make eco` | repair on the extracted routed database: SLVT swaps on the failing paths, which keep every wire, then sizing, buffering and a whole second route only for what the swaps leave; `FLOW_ECO_REROUTE=0` stops after the swaps |
+| `make eco` | repair on the extracted routed database: SLVT swaps on the failing paths, which keep every wire; with `FLOW_ECO_REROUTE=1` also the metal ECO (`flow/eco_metal.tcl`: electrical repair, hold, setup, locked legalization and a detailed route from the kept wires) for what the swaps leave |
 | `make final`, `make gds` | fill and extraction of the repaired database, GDS |
 | `make layout-picture` | `build/flow/layout.png` from the routed database: the macros outlined and named, and the standard cells shaded by unit with a legend. A cell whose name lacks the hierarchy takes the unit of the cells it drives |
 | `make views` | hand-off views in `build/flow/views`: GDS, abstract LEF, a timing model for SS, TT and FF, the routed netlist with scan, SPEF for the slow and fast corners and the SDC of each mode, then `make check-views` |
 | `make write-views`, `make check-views` | the views alone, from the routed database in the build folder, and the check of the views against the RTL ports, the floorplan's pin edges, layers and order, the port budgets and the withdrawn macro (`scripts/check_views.py`) |
 | `make signoff` | every result from a clean checkout to GDS and views, then the own checks (clock budget, floorplan and scan on the routed database, scan shift, four-state) and the whole `signoff run` with `--record` |
 | `make cases` | regenerates `tests/cases/` from the model |
+| `make pin-table` | checks the pin order table of `doc/integration.rst` against `flow/pin_order.txt` (`scripts/pin_table.py`, which also rewrites the table when run without `--check`) |
 | `make scan-shift` | the scan shift simulation on the placed netlist |
 | `CHECK_ODB=build/flow/4_place.odb FLOW_BUILD=build/flow FLOW_THREADS=4 openroad -exit -no_init -threads 4 scripts/congestion_map.tcl` | global route of a database without congestion iterations, with its overflow by 20 um tile |
 
