@@ -19,5 +19,5 @@ On a copy of the notes whose table gives M6 for the layer of the first
    exit status 1
 
 A first damaged copy, which changed the first M4 in the file, still passed,
-because that M4 lies in the supply table above the pin order table, which
-the check does not read.
+because that M4 lies in the table of pin sides above the pin order table,
+which the check does not read.
