@@ -549,3 +549,12 @@ only indicative.
      - 183 edges
      - not routed
      - 35,978 (design area)
+   * - route_11
+     - b9fea14 (input register ahead of the ring context) with the stages of f8dbe7c
+     - global route; stopped on 75 congested edges
+     - -210.5 (-110.1 before hold repair)
+     - -51.5
+     - -20.3 at FF
+     - 75 edges
+     - not routed
+     - 35,565 (design area)
