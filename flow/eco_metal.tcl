@@ -106,6 +106,8 @@ write_db $::env(FLOW_BUILD)/6_eco_repaired.odb
 # A pin without an access point stops the router (DRT-1231), on a cell that the repair did not
 # touch (u_stripe.u_ring.second_fill_rows[460] in eco_6). Its cell's nets then lose their wires,
 # and the route starts again, at most five times; eco_6 got past the pin on the second start.
+# From the kept wires the router did not converge in eco_6: it held about 4,900 violations from
+# its 20th iteration on, many of them on the repair's new nets.
 set drc_report $reports/6_eco_drc.rpt
 set stage_log_file [expr {[info exists ::env(FLOW_STAGE_LOG)] ? $::env(FLOW_STAGE_LOG) : "$::env(FLOW_BUILD)/logs/eco.log"}]
 set route_iterations [expr {[info exists ::env(FLOW_ROUTE_ITERATIONS)] ? $::env(FLOW_ROUTE_ITERATIONS) : 64}]

@@ -83,15 +83,39 @@ first pass works over the whole block from the kept wires::
        elapsed time = 00:05:18, memory = 28460.21 (MB).
 
 This is the pace and memory of route_10's own first pass, so the metal
-ECO costs about one detailed route (110 minutes, 28 GB). It was stopped
-there, because it would have overlapped the detailed route of the clean
-run (release_1) and the machine has memory for one. The repaired database
-was written before the route (``6_eco_repaired.odb``).
+ECO costs about one detailed route (110 minutes, 28 GB). The first try was
+stopped there, because it would have overlapped the detailed route of the
+clean run (release_1) and the machine has memory for one. The repaired
+database was written before the route (``6_eco_repaired.odb``).
+
+Second try
+----------
+
+The route was started again from ``6_eco_repaired.odb`` once release_1 had
+stopped, with the same script. It met DRT-1231 once more, on another flop
+that the repair had not touched (``u_stripe.top_side[59]``), and got past
+it on the restart. Its passes then ended at 58,272, 6,307, 63,178, 11,124,
+8,439 and 5,711 violations, and from about the 20th iteration on it held
+between 4,900 and 5,000. It was stopped after about 32 iterations at 4,922::
+
+   Lef58EolKeepOut  1,818
+   Short            1,681
+   Metal spacing      707
+   EOL spacing        418
+   Cut spacing table  223
+
+Many of the markers lie on the repair's new nets, which the router must
+thread between route_10's kept wires in the congested band by the macro
+row. From kept wires the metal ECO therefore does not converge on this
+block. The next attempt is to take out every signal wire, keep the global
+route's guides, and route the whole block again, which costs a full
+detailed route (about 110 minutes). Until then ``FLOW_ECO_REROUTE`` stays
+0 by default.
 
 Not run
 -------
 
-The detailed route to the end, extraction of the repaired database, and
-sign-off. The figures above use route_10's extracted parasitics for the
+The detailed route to a clean end, extraction of the repaired database,
+and sign-off. The figures above use route_10's extracted parasitics for the
 nets that stay and placement estimates for the nets that changed, so they
-are estimates until the route runs.
+are estimates until a route ends without violations.

@@ -533,12 +533,12 @@ only indicative.
      - 35,980 (design area), SLVT 17.3%
    * - eco_6
      - eco_5's database through ``flow/eco_metal.tcl`` (committed with this record), from a probe
-     - metal ECO repaired and legalized; detailed route stopped in its first pass (memory)
+     - metal ECO repaired and legalized; detailed route from the kept wires stopped at 4,922 violations after about 32 iterations, not converging
      - -69.5 estimated (fast +111.7)
      - -14.2 estimated
      - +12.2 (fast +10.2) estimated
      - as route_10
-     - not routed
+     - 4,922 router violations
      - 36,015 (design area)
    * - release_1
      - f8dbe7c, clean checkout, ``make signoff``
