@@ -70,9 +70,11 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_case_analysis $scan_controls
 repair_timing -hold -hold_margin 15 -verbose
 set_case_analysis 0 $scan_controls
-global_route -start_incremental
+# The hold buffers are routed with the rest of the block afresh, not incrementally: in release_1 and
+# route_11 the incremental route after hold repair cost 117 and 100 ps of setup WNS, the same
+# detours that the fresh route after setup repair removes.
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+global_route -congestion_iterations 5 -congestion_report_file $congestion -allow_congestion
 
 estimate_parasitics -global_routing
 timing_summary "global route, repaired" $summary

@@ -558,3 +558,21 @@ only indicative.
      - 75 edges
      - not routed
      - 35,565 (design area)
+   * - route_12
+     - 28083e0 with the fresh global route after hold repair (committed with this record), clean build
+     - global route; stopped on 271 congested edges
+     - -192.5 (-195.2 before hold repair)
+     - -69.9
+     - -28.6 at FF
+     - 271 edges
+     - not routed
+     - 35,931 (design area)
+   * - route_13
+     - b9fea14 (input register ahead of the ring context, not merged) with the stages of route_12, clean build
+     - global route
+     - -147.7 (-122.0 before hold repair)
+     - -49.7
+     - -25.7 at FF
+     - 69 edges
+     - not routed
+     - 35,552 (design area)
