@@ -21,7 +21,11 @@ the block without a violation (route_10), and SLVT swaps on the routed
 database take it to -152.3 ps at SS (eco_4). Its sign-off run is signoff_4,
 and eco_5 repeats eco_4 with the repair stage of 63cfd40.
 Where a row names signoff_3 or route_5, the figure is of the previous RTL
-(e339747).
+(e339747). Since 87f2387 the global route stage routes the block afresh
+after hold repair. From clean build folders, route_12 (frozen RTL) and
+route_13 (the input register of b9fea14, not merged) ran those scripts
+through the global route stage, and their figures appear in the status
+below. Release 1.0 has not been made.
 
 | target | specification | result | run |
 |---|---|---|---|
@@ -42,7 +46,7 @@ Where a row names signoff_3 or route_5, the figure is of the previous RTL
 | clock-pin slew | at most 60 ps at TT | 73.3 ps, 1 of 13,366 pins | signoff_4 |
 | slew and capacitance | Liberty's and the SDC's limits | 1,051 pins over the slew limit at SS, led by the scan enable tree's leaves (0.54 ns); 1 over the capacitance limit | signoff_4 |
 | static IR drop | at most 3% per rail | 1.92% on VDD, 1.87% on VSS at 127 mW on the workload at TT (SRAM power from the specification's figures, an estimate) | signoff_4 |
-| routing | signals M1 to M7, power M8 and M9, no violation | 215 edges over capacity after global route, then 0 router violations after 17 detailed-route iterations; the sign-off run on the repaired database fails the routing rules for the lost patch shapes | route_9, route_10, signoff_4 |
+| routing | signals M1 to M7, power M8 and M9, no violation | 215 edges over capacity after global route, then 0 router violations after 17 detailed-route iterations; the sign-off run on the repaired database fails the routing rules for the lost patch shapes. With the scripts of 87f2387 the global route leaves 271 edges (69 on b9fea14) | route_9, route_10, signoff_4, route_12, route_13 |
 | DRC and LVS | no class of error beyond a stock block's | pass on eco_5 (`--only drc,lvs`). eco_4 failed six rule classes and 12 GDS shapes, because its extraction dropped the router's patch shapes before the database was written (fixed in 63cfd40) | eco_5, signoff_4 |
 
 The requirements estimate about 50,000 cells. Synthesis of the frozen RTL
@@ -108,8 +112,31 @@ Open (signoff/pending lists each miss with its figure):
   covers (route_8).
 - The input stream misses its budget in the slow timing model by 0.2 ps
   (views_2).
-- `make signoff` has not run as one command from a clean checkout; signoff_4
-  ran on a build folder whose stages were cached.
+- Release 1.0. `make signoff` from a clean checkout of f8dbe7c stopped at
+  the global route stage, which then failed on any overflow, with 183
+  congested edges (release_1). The stage now stops above 250 edges, but
+  with the scripts of 87f2387 the frozen RTL's global route leaves 271
+  (route_12), so a clean `make signoff` of the frozen RTL still stops there.
+  A clean run from synthesis to the end of the global route stage took 64
+  minutes in route_13 and 2 hours 20 minutes in release_1. The detailed
+  route took about 110 minutes in route_10, and the sign-off run about 85
+  minutes in signoff_4.
+- The input register ahead of the ring context (b9fea14, not merged) takes
+  the global route stage to -147.7 ps, -49.7 ns and 69 congested edges,
+  against -192.5 ps, -69.9 ns and 271 edges on the frozen RTL (route_12,
+  route_13). Its bench and coverage pass (bench_5) and its mutants pass at
+  90.0% and 80.0% of control mutants (route_13), but the ring's extra-row
+  path is not exercised by any bench case, and three control survivors
+  (the ring's read enable, the queue's age limit and the line store's
+  `near_valid`) need better tests before it can replace the frozen RTL.
+- The metal ECO of the routed repair (`FLOW_ECO_REROUTE=1`) estimates
+  -69.5 ps before its route, but its detailed route from the kept wires
+  held about 4,900 violations from its 20th iteration and was stopped
+  (eco_6). Routing the whole block again from the guides has not been
+  tried.
+- The global route stage's hold repair leaves -28.6 ps at FF on the frozen
+  RTL and -25.7 ps on b9fea14, ending on the margin warning, with the scan
+  inputs of the ring's registers in the lead (route_12, route_13).
 
 ## Use
 
