@@ -907,8 +907,10 @@ against the 50 ps that global route lost (route_4). Global route scales the
 estimated signal wire capacitance by 1.15, the median ratio of extracted to
 estimated capacitance on nets above 3 fF (route_5), and repairs with 30 ps.
 The block is then routed afresh before hold repair, because the incremental
-routes that follow each repair detour round the congestion (route_8).
-Hold is repaired with 20 ps at the tree stage and 15 ps at global route.
+routes that follow each repair detour round the congestion (route_8), and
+again after it, where an incremental route cost 100 to 117 ps of setup
+(route_11, route_12). Hold is repaired with 20 ps at the tree stage and
+15 ps at global route.
 
 The repair on the routed design first swaps flavours, which keeps every wire.
 What is left goes to a metal ECO: electrical repair, hold, then setup, on the
@@ -917,4 +919,5 @@ kept wires. Hold is repaired there with 10 ps, ahead of setup. A whole route
 moved hold by 40 ps (eco_3), but a 20 ps hold margin repaired after setup
 already cost 60 ps at the slow corner (eco_6), and the metal ECO keeps the
 global routes of every net that it does not change. The hold movement of
-the metal ECO's route has not yet been measured.
+the metal ECO's route has not yet been measured, because its route from
+the kept wires did not converge (eco_6).
