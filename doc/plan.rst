@@ -909,7 +909,7 @@ estimated capacitance on nets above 3 fF (route_5), and repairs with 30 ps.
 The block is then routed afresh before hold repair, because the incremental
 routes that follow each repair detour round the congestion (route_8), and
 again after it, where an incremental route cost 100 to 117 ps of setup
-(route_11, route_12). Hold is repaired with 20 ps at the tree stage and
+(release_1, route_11, against none in route_12). Hold is repaired with 20 ps at the tree stage and
 15 ps at global route.
 
 The repair on the routed design first swaps flavours, which keeps every wire.
