@@ -79,8 +79,8 @@ global_route -congestion_iterations 5 -congestion_report_file $congestion -allow
 estimate_parasitics -global_routing
 timing_summary "global route, repaired" $summary
 
-# The stage stops on more congested edges than the detailed router has cleared before: route_10
-# started from 215 and ended without a violation. FLOW_OVERFLOW_LIMIT sets another bound.
+# The stage stops on more congested edges than FLOW_OVERFLOW_LIMIT (flow/route.mk gives the
+# default and its reason): route_10 started from 215 and ended without a violation.
 if {[file exists $congestion]} {
   set file [open $congestion]
   set overflow [regexp -all -line {^violation type} [read $file]]

@@ -9,8 +9,11 @@ STREAM_INPUTS = $(PLATFORM_COPY)/config.mk
 cts: place
 	$(call openroad_stage,cts,flow/cts.tcl,$(FLOW_BUILD)/5_cts.odb,$(FLOW_BUILD)/4_place.odb $(ROUTE_COMMON))
 
-# congested edges that the global route may leave to the detailed router
-FLOW_OVERFLOW_LIMIT ?= 250
+# Congested edges that the global route may leave to the detailed router. The bound keeps a
+# global route that has failed outright out of a two-hour detailed route; route_10's router
+# cleared 215 edges, and the frozen RTL's global route leaves 271 (route_12), which no detailed
+# route has yet been given.
+FLOW_OVERFLOW_LIMIT ?= 400
 export FLOW_OVERFLOW_LIMIT
 global-route: private FLOW_SETTINGS += overflow_limit=$(FLOW_OVERFLOW_LIMIT)
 global-route: cts
