@@ -204,6 +204,7 @@ module vvc_alf_tb;
   int model_count = 0;
   int model_drops = 0;
   int model_rule_breaks = 0;
+  int model_extra_at_edge = 0;
   int model_pictures = 0;
   int picture_first_beat [MAX_PICTURES];
 
@@ -812,6 +813,7 @@ module vvc_alf_tb;
       model_count = 0;
       model_drops = 0;
       model_rule_breaks = 0;
+      model_extra_at_edge = 0;
       model_pictures = 0;
       engine_started = 1'b0;
       last_start = 0;
@@ -871,6 +873,10 @@ module vvc_alf_tb;
                                       done_row / ctu_size > 0 && done_row / ctu_size < ctu_rows - 1;
           model_exact[model_count] = !broken;
           model_count++;
+
+          // windows of the four-row bottom stripe that load while their own beat is being written
+          if (picture_height % ctu_size == 0 && row >= picture_height - 4 && start == complete)
+            model_extra_at_edge++;
         end
         first = last;
       end
@@ -969,6 +975,7 @@ module vvc_alf_tb;
     task check_case_against_model();
       logic [31:0] columns;
       logic [31:0] rows;
+      real value;
       run_model();
       if (model_count != expect_count)
         fail($sformatf("%s: the schedule gives %0d outputs, expect.hex %0d", case_name, model_count, expect_count));
@@ -986,6 +993,9 @@ module vvc_alf_tb;
       if (int'(info_required("drops")) != model_drops)
         fail($sformatf("%s: %0d drops by the schedule, info.txt gives %0d", case_name, model_drops,
                        int'(info_required("drops"))));
+      if (info_number("extra_windows_at_beat_edge", value) && int'(value) != model_extra_at_edge)
+        fail($sformatf("%s: %0d extra-row windows start at their beat's edge, info.txt gives %0d", case_name,
+                       model_extra_at_edge, int'(value)));
       for (int p = 0; p < model_pictures; p++) begin
         set_geometry(picture_size_of[p], ctu_code_of[p]);
         if (int'(info_required($sformatf("picture%0d_width", p))) != picture_width ||
@@ -1269,6 +1279,17 @@ module vvc_alf_tb;
     task run_workload();
       reset_all();
       play_case("workload", 1'b1);
+    endtask
+
+    // the bottom stripe's beats of extra_gaps come 16 to 40 cycles apart, so its extra-row windows start at
+    // the edge of their beat instead of one slot later
+    task run_ctu32();
+      reset_all();
+      play_case("ctu32");
+      play_case("extra_gaps");
+      if (model_extra_at_edge == 0)
+        fail("extra_gaps: no extra-row window starts at its beat's edge");
+      note($sformatf("extra_gaps: %0d extra-row windows started at their beat's edge", model_extra_at_edge));
     endtask
 
     task run_ctu128();
@@ -2811,7 +2832,8 @@ module vvc_alf_tb;
     bench.note($sformatf("test %s, core clock %.3f ns", test, core_period));
     case (test)
       "workload": bench.run_workload();
-      "ctu32", "ctu64": begin
+      "ctu32": bench.run_ctu32();
+      "ctu64": begin
         bench.reset_all();
         bench.play_case(test);
       end

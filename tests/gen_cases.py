@@ -463,6 +463,50 @@ def case_slot_rules(rng):
     return write_case("slot_rules", items, result, regs, notes=notes)
 
 
+def spaced_bottom_edges(rng, width, height, ctu, shortest, longest):
+    """clean edges, with every beat of the bottom CTU row a random shortest to longest cycles after
+    the beat before it"""
+    positions = stream.beat_positions(width, height, ctu)
+    requirements = stream.slot_requirements(width, height, ctu)
+    bottom_row_top = ((height - 1) // ctu) * ctu
+    edges = [0]
+    for n in range(1, len(positions)):
+        gap, _ = requirements[n]
+        if positions[n][1] >= bottom_row_top:
+            gap = max(gap, int(rng.integers(shortest, longest + 1)))
+        edges.append(edges[-1] + gap)
+    return edges
+
+
+def extra_windows_at_beat_edge(result, picture_number, height, ctu):
+    """windows of the four-row bottom stripe that start at the edge of their completing beat"""
+    if height % ctu:
+        return 0
+    return sum(1 for block in result.started()
+               if block.picture_number == picture_number and block.y >= height - 4
+               and block.start_edge == block.complete_edge)
+
+
+def case_extra_gaps(rng):
+    # the extra-row windows wait for no earlier block, so each one loads from the rows of its own beat
+    width, height, ctu = 104, 64, 32
+    side = side_grid(rng, width, height, ctu, edge_probability=0.2)
+    set_flags(side, 1, 1, corner_top_left=1, edge_top=0, edge_left=0)
+    picture = make_picture(rng, width, height, ctu, side=side, virtual_columns=(40,))
+    words = random_bank(rng)
+    edges = spaced_bottom_edges(rng, width, height, ctu, 16, 40)
+    items = [stream.StreamPicture(picture, model.CoefficientStore(words), edges)]
+    result = stream.run_stream(items)
+    at_edge = extra_windows_at_beat_edge(result, 0, height, ctu)
+    if at_edge == 0:
+        raise RuntimeError("no extra-row window of extra_gaps starts at its beat's edge")
+    if result.rule_breaks or result.drops:
+        raise RuntimeError("extra_gaps must keep the slot rules")
+    regs = configuration_writes(picture) + coefficient_writes(words) + START_WRITES
+    notes = [f"extra_windows_at_beat_edge {at_edge}"]
+    return write_case("extra_gaps", items, result, regs, notes=notes)
+
+
 CASES = {
     "workload": (case_workload, 101),
     "ctu32": (case_ctu32, 102),
@@ -473,6 +517,7 @@ CASES = {
     "swap": (case_swap, 107),
     "slot_rules": (case_slot_rules, 108),
     "reset_after": (case_reset_after, 109),
+    "extra_gaps": (case_extra_gaps, 110),
 }
 
 
