@@ -142,6 +142,9 @@ module vvc_alf_tb;
 
   bit core_judged = 1'b0;
   bit held_known = 1'b0;
+
+  // every output is recorded and judged afterwards, where the outcome depends on an unknown serving edge
+  bit free_outputs = 1'b0;
   logic [271:0] held_out_data = '0;
 
   // AHB-Lite master
@@ -377,6 +380,24 @@ module vvc_alf_tb;
 
     function void check_output(longint at_edge);
       int slot;
+      if (free_outputs) begin
+        if (out_valid === 1'b1) begin
+          if (observed_count < MAX_BEATS) begin
+            observed_edge[observed_count] = at_edge;
+            observed_data[observed_count] = out_data;
+          end
+          observed_count++;
+        end else if (out_valid !== 1'b0) begin
+          output_errors++;
+          fail($sformatf("out_valid unknown at edge %0d", at_edge));
+        end else if (held_known && out_data !== held_out_data) begin
+          output_errors++;
+          fail($sformatf("out_data changed at edge %0d while out_valid was low", at_edge));
+        end
+        held_out_data = out_data;
+        held_known = 1'b1;
+        return;
+      end
       if (expect_head < expect_tail && expect_edge[ring(expect_head)] < at_edge)
         abort("bench: output check fell behind");
       if (expect_head < expect_tail && expect_edge[ring(expect_head)] == at_edge) begin
@@ -1850,6 +1871,141 @@ module vvc_alf_tb;
       reg_write(STATUS_REG, 32'h3, "slot_rules: ");
       reg_expect(STATUS_REG, 32'h0, '1, "slot_rules: both cleared: ");
       reg_expect(ERROR_COUNT_REG, 32'h0, '1, "slot_rules: both cleared: ");
+
+      clear_run_at_extra_beat();
+    endtask
+
+    // RUN cleared next to an extra-row beat
+
+    // the observed outputs against the schedule of the first beats of the source, exactly or by edge only
+    function bit outputs_match(longint origin, int beats, bit edges_only);
+      source_count = beats;
+      run_model();
+      if (observed_count != model_count)
+        return 1'b0;
+      for (int k = 0; k < model_count; k++) begin
+        if (observed_edge[k] != origin + model_edge[k])
+          return 1'b0;
+        if (!edges_only && observed_data[k] !== source_data[model_source[k]])
+          return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    // The beat X of a 16x32 picture in CTU 32 holds the extra rows of tile column 2 and completes the
+    // extra-row window of column 1, which waits one slot for the engine. A beat two cycles after X is
+    // ignored when RUN is cleared at X or X+1, and that window must still leave unchanged. X is swept
+    // across the serving window of the RUN write one core edge at a time, at both fabric phases, because
+    // the serving edge is known only to lie between the address phase and the end of the response.
+    task clear_run_at_extra_beat();
+      int extra_beat;
+      longint origin;
+      longint beat_edge;
+      longint fabric_index;
+      longint earliest;
+      longint latest;
+      logic [31:0] size;
+      logic [31:0] status;
+      logic [31:0] counts;
+      string what;
+      int id;
+      int outcome;
+      int last_outcome;
+      int outcomes [3];
+      bit past_window;
+
+      extra_beat = 23;
+      size = 32'h0003_0001;
+      reg_write(PICTURE_SIZE_REG, size, "clear_run: ");
+      reg_write(CTU_SIZE_REG, 32'h0, "clear_run: ");
+      source_count = 0;
+      add_picture(size, 32'h0, random_side(bypass_side), 0, 0, 0);
+      set_geometry(size, 32'h0);
+      if (beat_index(2, 28) != extra_beat || required_gap(extra_beat) != SLOT)
+        abort("bench: beat X is not the extra-row beat of tile column 2");
+      source_edge[extra_beat + 1] = source_edge[extra_beat] + 2;
+      source_data[extra_beat + 1] = bypass_beat(random_side(bypass_side), 1'b0);
+
+      for (int phase = 0; phase < 2; phase++) begin
+        outcomes = '{0, 0, 0};
+        last_outcome = 0;
+        past_window = 1'b0;
+        for (int offset = -3; !past_window; offset++) begin
+          what = $sformatf("clear_run: beat X %0d edges after the RUN write's address phase: ", offset);
+          if (offset > EDGE_SWEEP_LIMIT)
+            abort($sformatf("bench: a RUN write still open %0d core edges after its address phase", EDGE_SWEEP_LIMIT));
+          arm_watchdog(20000.0);
+          ahb_wait_idle();
+          reg_write(CONTROL_REG, 32'h1, what);
+
+          // the picture up to X and one more beat, then RUN cleared near X
+          fabric_index = fabric_edge + 100;
+          if (fabric_index % 2 != phase)
+            fabric_index++;
+          beat_edge = first_core_edge_after(fabric_edge_time(fabric_index)) + offset;
+          origin = beat_edge - source_edge[extra_beat];
+          if (origin <= core_edge + 4)
+            abort("bench: no time to queue the picture ahead of its beat X");
+          free_outputs = 1'b1;
+          observed_count = 0;
+          for (int i = 0; i <= extra_beat + 1; i++)
+            stream_push(origin + source_edge[i], source_data[i]);
+          wait_fabric_edge(fabric_index - 1);
+          id = ahb_issue(CONTROL_REG, 1'b1, 32'h0);
+          ahb_wait(id);
+          check_okay(id, what);
+          if (!same_moment(transfer_accept_time[tslot(id)], fabric_edge_time(fabric_index)))
+            abort("bench: the RUN write missed its address phase");
+          earliest = first_core_edge_after(transfer_accept_time[tslot(id)]);
+          latest = first_core_edge_after(transfer_end_time[tslot(id)]) - 1;
+          while (stream_head < stream_tail || core_edge < beat_edge + 64)
+            @(posedge core_clk);
+          free_outputs = 1'b0;
+
+          // 0: the beat after X was taken and broke the spacing, 1: X was taken and the beat after it
+          // ignored, 2: X was ignored
+          reg_read(STATUS_REG, status, what);
+          reg_read(ERROR_COUNT_REG, counts, what);
+          if (status == 32'h1) begin
+            outcome = 0;
+            if (counts != 32'h1)
+              fail($sformatf("%sERROR_COUNT reads %h after one rule break", what, counts));
+            if (latest < beat_edge + 2)
+              fail({what, "the beat after X was taken although RUN was cleared before it"});
+            if (!outputs_match(origin, extra_beat + 2, 1'b1))
+              fail($sformatf("%s%0d outputs do not leave at the edges of the picture with its rule break", what,
+                             observed_count));
+            reg_write(STATUS_REG, 32'h1, what);
+          end else begin
+            if (status != 32'h0 || counts != 32'h0)
+              fail($sformatf("%sSTATUS reads %h and ERROR_COUNT %h without a rule break", what, status, counts));
+            if (outputs_match(origin, extra_beat + 1, 1'b0)) begin
+              outcome = 1;
+              if (earliest > beat_edge + 1 || latest < beat_edge)
+                fail({what, "X was taken and the beat after it ignored, which the RUN write cannot have caused"});
+            end else if (outputs_match(origin, extra_beat, 1'b0)) begin
+              outcome = 2;
+              if (earliest > beat_edge - 1)
+                fail({what, "X was ignored although RUN was cleared after it"});
+            end else begin
+              outcome = -1;
+              fail($sformatf("%s%0d outputs match neither X taken nor X ignored", what, observed_count));
+            end
+          end
+          if (outcome >= 0) begin
+            if (outcome < last_outcome)
+              fail($sformatf("%soutcome %0d after outcome %0d at an earlier X", what, outcome, last_outcome));
+            last_outcome = outcome;
+            outcomes[outcome]++;
+          end
+          past_window = outcome == 2;
+        end
+        note($sformatf("clear_run: phase %0d: beat after X taken %0d times, X taken and the beat after it ignored %0d times, X ignored %0d times",
+                       phase, outcomes[0], outcomes[1], outcomes[2]));
+        if (outcomes[0] == 0 || outcomes[1] == 0 || outcomes[2] == 0)
+          fail("clear_run: the sweep did not cross the serving edge of the RUN write");
+      end
+      reg_expect(STATUS_REG, 32'h0, '1, "clear_run: ");
     endtask
 
     // core reset
