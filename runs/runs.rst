@@ -576,3 +576,12 @@ only indicative.
      - 69 edges
      - not routed
      - 35,552 (design area)
+   * - bench_6
+     - 423a012 (frozen RTL) with the bench of 1832084
+     - RTL bench (12 of 12), coverage (99.7% of lines) and mutants (28 of 30, 17 of 20), no flow
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -14,7 +14,8 @@ flat block on ASAP7 at 1.0 GHz with 15 SRAM macros, an AHB-Lite slave on a
 
 Figures come from the runs named, recorded in runs/ with their commits. The
 design is not signed off. The RTL is frozen at commit 423a012, whose bench,
-coverage and mutant runs pass (bench_4). On it, the scripts of 7a5224e
+coverage and mutant runs pass (bench_4, and bench_6 with two more bench
+checks). On it, the scripts of 7a5224e
 (LVT base flavour, one clock tree down to the leaf drivers, SRAM clock
 branches, stage margins and a fresh global route before hold repair) route
 the block without a violation (route_10), and SLVT swaps on the routed
@@ -33,9 +34,9 @@ below. Release 1.0 has not been made.
 | hold, every corner | met | met at SS; -2.7 ps at TT (1 endpoint) and -19.6 ps at FF (13 endpoints), in both modes | signoff_4 |
 | throughput | one block per 8 cycles | 8.000 cycles per block in steady state | bench_4, bench run `workload` |
 | latency without stalls | at most 28 cycles | 28, and 44 including waits | bench_4, bench run `workload` |
-| bench | bit-exact and cycle-exact | 12 of 12 runs pass on 423a012, and the gate-level runs pass (24 items) | bench_4; signoff_4 |
-| mutants | 85% of all, 70% of control | 27 of 30 (90.0%), 17 of 20 (85.0%) | bench_4 |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | bench_4 |
+| bench | bit-exact and cycle-exact | 12 of 12 runs pass on 423a012; the gate-level runs passed with the bench of bench_4 (24 items) | bench_6; signoff_4 |
+| mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 17 of 20 (85.0%) | bench_6 |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | bench_6 |
 | cells | about 50,000 estimated | 109,060 synthesized, 123,281 placed and 134,314 after global route, taps aside (423a012); the plan's size table per unit explains the difference | size_1, place_17, route_9 |
 | utilization at start | 53% | 53.0% | place_17 |
 | outline | about 2:1, long side west to east, die at most 64,000 um2 | die 355.05 x 179.28 um (63,653 um2), core 351.81 x 176.04 um | place_17 |
@@ -65,8 +66,9 @@ Closed:
   `tests/gen_cases.py`).
 - Full RTL at size with two luma lanes, frozen at commit 423a012. The
   top-level bench passes all twelve runs, coverage is 99.7% of lines and
-  99.5% of branches, and mutants pass at 90% and 85% (bench_4, whose
-  weaknesses and six survivors are listed there).
+  99.5% of branches, and mutants pass at 93.3% and 85% (bench_6, which
+  lists the five survivors, three of them checked with tools on their own
+  module and two argued).
 - Constraints for the `func` and `shift` modes, ORFS synthesis at the slow
   corner without the withdrawn 256x256 macro, and the team's floorplan (pin
   order in `flow/pin_order.txt`), power grid, placement, clock tree,
@@ -125,10 +127,11 @@ Open (signoff/pending lists each miss with its figure):
   the global route stage to -147.7 ps, -49.7 ns and 69 congested edges,
   against -192.5 ps, -69.9 ns and 271 edges on the frozen RTL (route_12,
   route_13). Its bench and coverage pass (bench_5) and its mutants pass at
-  90.0% and 80.0% of control mutants (route_13), but the ring's extra-row
-  path is not exercised by any bench case, and three control survivors
-  (the ring's read enable, the queue's age limit and the line store's
-  `near_valid`) need better tests before it can replace the frozen RTL.
+  90.0% and 80.0% of control mutants (route_13). The bench case
+  `extra_gaps` now exercises the ring's extra-row path (bench_6), but it
+  has not been run on b9fea14, and its control survivors (the ring's read
+  enable, the queue's age limit and the line store's `near_valid`) are
+  answered only by the arguments and proofs of bench_6 on the frozen RTL.
 - The metal ECO of the routed repair (`FLOW_ECO_REROUTE=1`) estimates
   -69.5 ps before its route, but its detailed route from the kept wires
   held about 4,900 violations from its 20th iteration and was stopped
