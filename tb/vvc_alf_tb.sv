@@ -145,6 +145,7 @@ module vvc_alf_tb;
 
   // every output is recorded and judged afterwards, where the outcome depends on an unknown serving edge
   bit free_outputs = 1'b0;
+  logic [271:0] expected_by_beat [int];
   logic [271:0] held_out_data = '0;
 
   // AHB-Lite master
@@ -1872,7 +1873,16 @@ module vvc_alf_tb;
       reg_expect(STATUS_REG, 32'h0, '1, "slot_rules: both cleared: ");
       reg_expect(ERROR_COUNT_REG, 32'h0, '1, "slot_rules: both cleared: ");
 
-      clear_run_at_extra_beat();
+      load_case("clear_run");
+      source_from_case();
+      configuration_from_case();
+      check_case_against_model();
+      for (int k = 0; k < model_count; k++)
+        expected_by_beat[model_source[k]] = expect_lines[k + 1][271:0];
+      program_case(1'b0, 1'b1, 1'b1, 1'b1, 1'b1);
+      clear_run_near_beat(24);
+      clear_run_near_beat(28);
+      reg_expect(BANK_REG, bank_value(active_bank, 1'b0, 1'b0), '1, "clear_run: ");
     endtask
 
     // RUN cleared next to an extra-row beat
@@ -1886,25 +1896,25 @@ module vvc_alf_tb;
       for (int k = 0; k < model_count; k++) begin
         if (observed_edge[k] != origin + model_edge[k])
           return 1'b0;
-        if (!edges_only && observed_data[k] !== source_data[model_source[k]])
+        if (!edges_only && observed_data[k] !== expected_by_beat[model_source[k]])
           return 1'b0;
       end
       return 1'b1;
     endfunction
 
-    // The beat X of a 16x32 picture in CTU 32 holds the extra rows of tile column 2 and completes the
-    // extra-row window of column 1, which waits one slot for the engine. A beat two cycles after X is
-    // ignored when RUN is cleared at X or X+1, and that window must still leave unchanged. X is swept
-    // across the serving window of the RUN write one core edge at a time, at both fabric phases, because
-    // the serving edge is known only to lie between the address phase and the end of the response.
-    task clear_run_at_extra_beat();
+    // In the 16x32 picture of clear_run, the beat X of tile column 2 that holds rows 24 to 27 completes two
+    // windows of column 1, and the one that holds the extra rows 28 to 31 completes a third. Either way
+    // the last of them waits one slot for the engine. A beat two cycles after X is ignored when RUN is
+    // cleared at X or X+1, and the windows that X completed must still leave as the model gives them. X
+    // is swept across the serving window of the RUN write one core edge at a time, at both fabric phases,
+    // because the serving edge is known only to lie between the address phase and the end of the response.
+    task clear_run_near_beat(int row);
       int extra_beat;
       longint origin;
       longint beat_edge;
       longint fabric_index;
       longint earliest;
       longint latest;
-      logic [31:0] size;
       logic [31:0] status;
       logic [31:0] counts;
       string what;
@@ -1914,15 +1924,11 @@ module vvc_alf_tb;
       int outcomes [3];
       bit past_window;
 
-      extra_beat = 23;
-      size = 32'h0003_0001;
-      reg_write(PICTURE_SIZE_REG, size, "clear_run: ");
-      reg_write(CTU_SIZE_REG, 32'h0, "clear_run: ");
-      source_count = 0;
-      add_picture(size, 32'h0, random_side(bypass_side), 0, 0, 0);
-      set_geometry(size, 32'h0);
-      if (beat_index(2, 28) != extra_beat || required_gap(extra_beat) != SLOT)
-        abort("bench: beat X is not the extra-row beat of tile column 2");
+      source_from_case();
+      set_geometry(picture_size_of[0], ctu_code_of[0]);
+      extra_beat = beat_index(2, row);
+      if (picture_width != 16 || picture_height != 32 || ctu_size != 32 || required_gap(extra_beat) != SLOT)
+        abort("bench: clear_run is not a 16x32 picture in CTU 32");
       source_edge[extra_beat + 1] = source_edge[extra_beat] + 2;
       source_data[extra_beat + 1] = bypass_beat(random_side(bypass_side), 1'b0);
 
@@ -1931,7 +1937,7 @@ module vvc_alf_tb;
         last_outcome = 0;
         past_window = 1'b0;
         for (int offset = -3; !past_window; offset++) begin
-          what = $sformatf("clear_run: beat X %0d edges after the RUN write's address phase: ", offset);
+          what = $sformatf("clear_run: beat X of row %0d %0d edges after the RUN write's address phase: ", row, offset);
           if (offset > EDGE_SWEEP_LIMIT)
             abort($sformatf("bench: a RUN write still open %0d core edges after its address phase", EDGE_SWEEP_LIMIT));
           arm_watchdog(20000.0);
@@ -1964,6 +1970,8 @@ module vvc_alf_tb;
 
           // 0: the beat after X was taken and broke the spacing, 1: X was taken and the beat after it
           // ignored, 2: X was ignored
+          if (outcomes[0] + outcomes[1] + outcomes[2] == 0 && phase == 0 && row == 24)
+            active_bank ^= 1;
           reg_read(STATUS_REG, status, what);
           reg_read(ERROR_COUNT_REG, counts, what);
           if (status == 32'h1) begin
@@ -2000,8 +2008,8 @@ module vvc_alf_tb;
           end
           past_window = outcome == 2;
         end
-        note($sformatf("clear_run: phase %0d: beat after X taken %0d times, X taken and the beat after it ignored %0d times, X ignored %0d times",
-                       phase, outcomes[0], outcomes[1], outcomes[2]));
+        note($sformatf("clear_run: row %0d, phase %0d: beat after X taken %0d times, X taken and the beat after it ignored %0d times, X ignored %0d times",
+                       row, phase, outcomes[0], outcomes[1], outcomes[2]));
         if (outcomes[0] == 0 || outcomes[1] == 0 || outcomes[2] == 0)
           fail("clear_run: the sweep did not cross the serving edge of the RUN write");
       end

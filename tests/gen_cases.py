@@ -507,6 +507,15 @@ def case_extra_gaps(rng):
     return write_case("extra_gaps", items, result, regs, notes=notes)
 
 
+def case_clear_run(rng):
+    # every filter on, so that a sample taken into the window's neighbours changes the output
+    side = side_grid(rng, 16, 32, 32)
+    set_flags(side, 0, 0, luma_enable=1, cb_enable=1, cr_enable=1, luma_set=19, cc_cb_filter=2, cc_cr_filter=3,
+              edge_left=0, edge_right=0, edge_top=0, edge_bottom=0, corner_top_left=0, corner_bottom_right=0)
+    picture = make_picture(rng, 16, 32, 32, side=side)
+    return single_picture_case("clear_run", rng, picture)
+
+
 CASES = {
     "workload": (case_workload, 101),
     "ctu32": (case_ctu32, 102),
@@ -518,6 +527,7 @@ CASES = {
     "slot_rules": (case_slot_rules, 108),
     "reset_after": (case_reset_after, 109),
     "extra_gaps": (case_extra_gaps, 110),
+    "clear_run": (case_clear_run, 111),
 }
 
 
