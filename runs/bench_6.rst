@@ -21,18 +21,28 @@ case's ``info.txt``. The bench derives the same count from its own schedule
 and compares the two. The case is played after ``ctu32`` in the ``ctu32``
 run, so the bench still has 12 runs.
 
-The second check clears ``CONTROL.RUN`` next to an extra-row beat. A 16x32
-picture in CTU 32 is played up to beat X, which holds the extra rows of tile
-column 2 and completes the extra-row window of column 1, with one more beat
-two cycles after X. X is swept one core edge at a time across the window in
-which the RUN write can be served, at both fabric phases. Each trial must
-end in one of three outcomes that the interface specification allows: the
-late beat is taken and breaks the spacing (``RULE_ERROR`` and a count of 1,
-output edges as scheduled), X is taken and the late beat ignored (every
-output exact, including the extra-row window, which still leaves), or X is
-ignored. The outcomes must come in that order as X moves later, and each
+The second check clears ``CONTROL.RUN`` next to the last beats of a stripe.
+The new case ``clear_run`` (16x32 luma, CTU 32, every filter on) is played
+up to beat X of tile column 2, with one more beat two cycles after X. X is
+the beat of rows 24 to 27, which completes two windows of column 1, and then
+the beat of the extra rows 28 to 31, which completes the extra-row window of
+column 1. In both cases the last window waits one slot for the engine. X is
+swept one core edge at a time across the window in which the RUN write can
+be served, at both fabric phases. Each trial must end in one of three
+outcomes that the interface specification allows:
+
+- the late beat is taken and breaks the spacing, with ``RULE_ERROR`` set, a
+  count of 1 and the output edges as scheduled
+- X is taken and the late beat ignored, and every window that X completed
+  still leaves exactly as the model gives it
+- X is ignored
+ The outcomes must come in that order as X moves later, and each
 must be seen. The check answers survivor 20, whose extra-row clock gate
-stays open and takes the ignored beat into the extra rows.
+stays open and takes the ignored beat into the extra rows. A first form of
+the sweep played a picture with every filter off. It caught survivor 20,
+whose ignored beat lands in the window's own block, but not a context gate
+held open, whose ignored beat reaches only neighbouring rows, so the sweep
+now plays the filtered case.
 
 Results
 -------
@@ -43,7 +53,7 @@ Results
    * - Check
      - Result
    * - ``make check-cases``
-     - PASS, 10 cases regenerated with no difference, 25,048 beats
+     - PASS, 11 cases regenerated with no difference, 25,080 beats
    * - ``make bench`` (``--only lock,design,bench``)
      - PASS, 12 runs, 16 of 16 bench items, 8.000 cycles per block, latency 28
        and 44 cycles with waits
@@ -55,20 +65,22 @@ Results
 
 ::
 
-   PASS  bench        16 of 16 items passed, 27 s
+   PASS  bench        16 of 16 items passed, 24 s
    figures: bench_block_cycles=8 bench_max_latency_cycles=28 bench_max_queued_latency_cycles=44
-   PASS  coverage     3 of 3 items passed, 40 s
-   PASS  mutants      2 of 2 items passed, 318 s
+   PASS  coverage     3 of 3 items passed, 33 s
+   PASS  mutants      2 of 2 items passed, 252 s
 
 The new lines of the two runs::
 
    extra_gaps: 416 beats, 416 outputs checked, 0 of them by edge only, 0 output errors
    extra_gaps: 25 extra-row windows started at their beat's edge
-   clear_run: phase 0: beat after X taken 9 times, X taken and the beat after it ignored 2 times, X ignored 1 times
-   clear_run: phase 1: beat after X taken 9 times, X taken and the beat after it ignored 2 times, X ignored 1 times
+   clear_run: row 24, phase 0: beat after X taken 9 times, X taken and the beat after it ignored 2 times, X ignored 1 times
+   clear_run: row 24, phase 1: beat after X taken 9 times, X taken and the beat after it ignored 2 times, X ignored 1 times
+   clear_run: row 28, phase 0: beat after X taken 9 times, X taken and the beat after it ignored 2 times, X ignored 1 times
+   clear_run: row 28, phase 1: beat after X taken 9 times, X taken and the beat after it ignored 2 times, X ignored 1 times
 
 Coverage is unchanged from bench_4. The ``ctu32`` run now takes 25 us of
-simulated time and ``slot_rules`` 23 us, and the twelve runs take 27 s with
+simulated time and ``slot_rules`` 39 us, and the twelve runs take 24 s with
 the build.
 
 Faults injected
@@ -93,8 +105,13 @@ none of them was committed.
      - The ``ctu32`` run fails on the count
    * - Survivor 20 made by hand (``test_enable`` of the ring's extra-row gate
        inverted)
-     - The ``slot_rules`` run fails at both phases, in the trial whose RUN
-       write is served one edge after X
+     - The ``slot_rules`` run fails at both phases with X at the extra rows,
+       in the trial whose RUN write is served one edge after X
+   * - The ring's top context gate held open the same way
+     - The ``slot_rules`` run fails at both phases with X at rows 24 to 27.
+       With the unfiltered picture of the first form it passed.
+   * - The middle and the bottom context gates held open
+     - All runs pass
 
 ::
 
@@ -102,7 +119,8 @@ none of them was committed.
    extra_gaps: 416 beats, 416 outputs checked, 0 of them by edge only, 25 output errors
    RuntimeError: no extra-row window of extra_gaps starts at its beat's edge
    FAIL at 10460.4 ns: extra_gaps: 25 extra-row windows start at their beat's edge, info.txt gives 24
-   FAIL at 17545.4 ns: clear_run: beat X 6 edges after the RUN write's address phase: 16 outputs match neither X taken nor X ignored
+   FAIL at 33410.4 ns: clear_run: beat X of row 28 6 edges after the RUN write's address phase: 16 outputs match neither X taken nor X ignored
+   FAIL at 23980.4 ns: clear_run: beat X of row 24 6 edges after the RUN write's address phase: 15 outputs match neither X taken nor X ignored
 
 Mutants
 -------
@@ -220,8 +238,9 @@ Weaknesses
 ----------
 
 - The RUN sweep catches survivor 20 in one trial per phase, the one whose
-  write is served one edge after X. No sweep clears RUN next to a main-row
-  beat, although the context gates take their enables in the same way.
+  write is served one edge after X. The middle and bottom context gates held
+  open pass it. Whether their ignored beat can reach any output was not
+  worked out.
 - ``extra_gaps`` covers one picture size with the extra-row windows of
   tile columns 0 to 24. The last two columns' extra-row windows complete on
   one beat and still meet the engine one slot apart.

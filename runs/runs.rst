@@ -577,7 +577,7 @@ only indicative.
      - not routed
      - 35,552 (design area)
    * - bench_6
-     - 423a012 (frozen RTL) with the bench of 1832084
+     - 423a012 (frozen RTL) with the bench of 7b7e281
      - RTL bench (12 of 12), coverage (99.7% of lines) and mutants (28 of 30, 17 of 20), no flow
      - not run
      - not run
