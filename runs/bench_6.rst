@@ -36,8 +36,9 @@ outcomes that the interface specification allows:
 - X is taken and the late beat ignored, and every window that X completed
   still leaves exactly as the model gives it
 - X is ignored
- The outcomes must come in that order as X moves later, and each
-must be seen. The check answers survivor 20, whose extra-row clock gate
+
+The outcomes must come in that order as X moves later, and each must be
+seen. The check answers survivor 20, whose extra-row clock gate
 stays open and takes the ignored beat into the extra rows. A first form of
 the sweep played a picture with every filter off. It caught survivor 20,
 whose ignored beat lands in the window's own block, but not a context gate
