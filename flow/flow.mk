@@ -111,15 +111,15 @@ pdn: floorplan
 	$(call openroad_stage,pdn,flow/pdn.tcl,$(FLOW_BUILD)/3_pdn.odb,$(FLOW_BUILD)/2_floorplan.odb $(STAGE_COMMON))
 
 global-place: pdn
-	$(call openroad_stage,global_place,flow/global_place.tcl,$(FLOW_BUILD)/4_global.odb,$(FLOW_BUILD)/3_pdn.odb $(STAGE_COMMON))
+	$(call openroad_stage,global_place,flow/global_place.tcl,$(FLOW_BUILD)/4_global.odb,$(FLOW_BUILD)/3_pdn.odb $(STAGE_COMMON) flow/scan_enable_tree.tcl)
 
 place: global-place
-	$(call openroad_stage,place,flow/place.tcl,$(FLOW_BUILD)/4_place.odb,$(FLOW_BUILD)/4_global.odb $(STAGE_COMMON) flow/flavours.tcl)
+	$(call openroad_stage,place,flow/place.tcl,$(FLOW_BUILD)/4_place.odb,$(FLOW_BUILD)/4_global.odb $(STAGE_COMMON) flow/flavours.tcl flow/scan_enable_tree.tcl)
 
 # CI's global placement, without the timing-driven passes, which take about 40 minutes
 check-place: export FLOW_CHECK_PLACEMENT = 1
 check-place: pdn
-	$(call openroad_stage,check_place,flow/global_place.tcl,$(FLOW_BUILD)/4_check.odb,$(FLOW_BUILD)/3_pdn.odb $(STAGE_COMMON))
+	$(call openroad_stage,check_place,flow/global_place.tcl,$(FLOW_BUILD)/4_check.odb,$(FLOW_BUILD)/3_pdn.odb $(STAGE_COMMON) flow/scan_enable_tree.tcl)
 
 place-timing: place
 	$(call openroad_stage,place_timing,flow/place_timing.tcl,$(FLOW_BUILD)/reports/4_place_timing.rpt,$(FLOW_BUILD)/4_place.odb $(STAGE_COMMON))

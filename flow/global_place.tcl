@@ -171,55 +171,11 @@ set_case_analysis 0 $scan_controls
 
 # The scan enable tree is built here, by the locations of the quick placement. Left to
 # repair_design, its 13,000 loads kept that command, and the placer's own timing pass, for over
-# 40 minutes on one net. Groups of at most 24 pins are split by bisection along the longer side,
-# and each group gets a buffer at its centre.
-proc split_pins {pins limit} {
-  if {[llength $pins] <= $limit} {
-    return [list $pins]
-  }
-  set xs [lmap iterm $pins {lindex [[$iterm getInst] getLocation] 0}]
-  set ys [lmap iterm $pins {lindex [[$iterm getInst] getLocation] 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set keyed [lsort -integer -index 0 [lmap iterm $pins {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]]
-  set half [expr {[llength $keyed] / 2}]
-  return [concat [split_pins [lmap entry [lrange $keyed 0 [expr {$half - 1}]] {lindex $entry 1}] $limit] \
-                 [split_pins [lmap entry [lrange $keyed $half end] {lindex $entry 1}] $limit]]
-}
-
+# 40 minutes on one net. The placement stage builds it again on the final locations.
+source flow/scan_enable_tree.tcl
 set enable_net [[[lindex $scan_flops 0] findITerm SE] getNet]
-set tree_buffer [$db findMaster BUFx4_ASAP7_75t_$flop_vt]
 set pins [lmap iterm [$enable_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-set level 0
-set tree_buffers 0
-while {[llength $pins] > 24} {
-  set inputs {}
-  foreach group [split_pins $pins 24] {
-    # a net may not share its buffer's name in the netlist
-    set name "scan_enable_tree_${level}_$tree_buffers"
-    set buffer [odb::dbInst_create $block $tree_buffer $name]
-    set net [odb::dbNet_create $block ${name}_out]
-    set x 0
-    set y 0
-    foreach iterm $group {
-      lassign [[$iterm getInst] getLocation] pin_x pin_y
-      set x [expr {$x + $pin_x}]
-      set y [expr {$y + $pin_y}]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    lappend inputs [$buffer findITerm A]
-    incr tree_buffers
-  }
-  set pins $inputs
-  incr level
-}
-foreach iterm $pins {
-  $iterm connect $enable_net
-}
-puts "scan enable tree: $tree_buffers buffers in $level levels"
+build_scan_enable_tree $enable_net $pins [$db findMaster BUFx4_ASAP7_75t_$flop_vt]
 
 # Partial blockages where global routing overflowed in earlier runs: the band along the south edge of
 # the macro row, where the line-store data turns west, and the stripe-buffer corner, where the ring

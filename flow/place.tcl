@@ -15,15 +15,24 @@ set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# The scan enable tree was built on the quick placement's locations, and global placement spread
+# its leaf groups up to 235 um wide (release_2), so it is built again on the final locations.
+source flow/scan_enable_tree.tcl
+rebuild_scan_enable_tree [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
 # One tie cell for each load. Synthesis left one tie-low and one tie-high cell for about 200 SRAM
 # pins and the reset synchronizer's set pins each, and the tie-low net slewed at 13 ns (signoff_3).
 foreach {tie pin} {TIELOx1 L TIEHIx1 H} {
   repair_tie_fanout -separation 2 [lindex [get_lib_pins */${tie}_ASAP7_75t_L/$pin] 0]
 }
 
-# electrical repair and legalization
+# electrical repair and legalization, with the scan controls free so that the enable tree's upper
+# levels get their repeaters
 estimate_parasitics -placement
+set scan_controls [get_ports {scan_en scan_mode}]
+unset_case_analysis $scan_controls
 repair_design -verbose
+set_case_analysis 0 $scan_controls
 detailed_placement
 
 # Setup repair on the legal placement, with ideal clocks. The margin covers what the tree stage

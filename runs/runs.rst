@@ -585,3 +585,12 @@ only indicative.
      - not run
      - not run
      - not run
+   * - route_14
+     - scan enable tree built again in the placement stage (committed with this record), from release_2's global placement
+     - global route
+     - -201.0 (-162.1 before hold repair)
+     - -166.8
+     - -29.0 at FF
+     - 75 edges
+     - not routed
+     - 35,937 (design area)
