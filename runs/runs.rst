@@ -594,3 +594,12 @@ only indicative.
      - 75 edges
      - not routed
      - 35,937 (design area)
+   * - release_2
+     - 2d48ded (release 1.0, frozen RTL), clean make signoff
+     - sign-off (SIGNOFF FAIL), own checks
+     - -153.3 at sign-off (-172.3 at global route)
+     - -115.5
+     - -26.5 at FF (shift)
+     - 333 edges
+     - 0
+     - 18,135 (cells)
