@@ -5,17 +5,16 @@ module alf_ring
   input  logic                               rst_n,
   input  logic                               scan_en,
 
-  // beat being taken at this edge, for the context
+  // beat being taken at this edge, for the take flags
   input  logic                               in_valid,
   input  logic                               in_start,
   input  logic                               context_open,
   input  logic                               extra_context_open,
   input  logic                               main_open,
   input  logic                               extra_open,
-  input  logic [BLOCK_BITS-1:0]              in_block,
   input  logic                               context_advance,
 
-  // beat taken at the previous edge, for the stripe buffers
+  // beat taken at the previous edge, for the stripe buffers and the context
   input  logic                               beat_valid,
   input  logic [BLOCK_BITS-1:0]              beat_data,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -256,17 +255,16 @@ module alf_ring
     second_fill_rows[1] <= {read_rows[fill_read_centre], second_fill_rows[1][3:1]};
   end
 
-  // Context of the window column: three block rows of the columns left of, at and right of it,
-  // updated as the beat is taken. In the last tile column it also serves the windows of that
-  // column, read one column to the right. After the last window above the stripe bottom has
-  // been loaded it advances once more, so that the bottom window is read like any other.
+  // Context of the window column: three block rows of the columns left of, at and right of it.
+  // In the last tile column it also serves the windows of that column, read one column to the
+  // right. After the last window above the stripe bottom has been loaded it advances once more,
+  // so that the bottom window is read like any other.
 
   // The stream counters advance once for each beat taken, so the position of the next beat
-  // follows from the registered position of the last one. The counters' advance is too deep to
-  // reach the whole context in the same cycle, so the flags of the next beat are decoded from
-  // the registered position and registered once more. They are then valid two edges after the
-  // beat, and the gates below open at the 8-cycle spacing only. The first beat of a picture is
-  // never taken into the context.
+  // follows from the registered position of the last one. The flags of the next beat are decoded
+  // from that position and registered once more, so they are valid two edges after the beat and
+  // a beat is taken into the context only at the 8-cycle spacing. The first beat of a picture
+  // is never taken into the context.
   logic next_column_start;
   logic next_first_ctu_row;
   logic next_column_odd;
@@ -279,24 +277,59 @@ module alf_ring
   assign next_row_one = beat_position.column_end ? !next_first_ctu_row : beat_position.row == 5'd0;
   assign next_row_after_one = !beat_position.column_end && beat_position.row != 5'd0;
 
-  // clock gate flags
-  logic row_after_one_ready;
-  logic column_start_ready;
-  logic row_one_ready;
+  // blocks that the next beat writes
+  logic top_ready;
+  logic middle_ready;
+  logic bottom_ready;
+  logic extra_ready;
 
   always_ff @(posedge clk) begin
-    row_after_one_ready <= next_row_after_one;
-    column_start_ready <= next_column_start;
-    row_one_ready <= next_row_one;
+    if (!rst_n) begin
+      top_ready <= 1'b0;
+      middle_ready <= 1'b0;
+      bottom_ready <= 1'b0;
+      extra_ready <= 1'b0;
+    end else begin
+      top_ready <= context_open && next_row_after_one;
+      middle_ready <= context_open && (next_row_after_one || next_column_start);
+      bottom_ready <= context_open && (next_row_after_one || next_row_one);
+      extra_ready <= extra_context_open;
+    end
   end
 
-  // The input port arrives late in the cycle and the clock gates are clocked well ahead of
-  // their registers, so in_valid never reaches a gate. A gate opens in every cycle in which a
-  // beat at 8-cycle spacing can be taken at the stream position (main_open, extra_open), and
-  // in_valid selects the new data behind it. A beat that breaks the spacing is not taken
-  // into the context, which the specification allows, since it leaves the picture's samples
-  // unspecified. The engine advances the context at least one slot before the next column's
-  // first beat, so the two never meet in a stream that keeps the slot rules.
+  // The context is written one edge after the beat, from the input register, so that in_data
+  // reaches no register here and in_valid with the start flag reaches only the take flags below.
+  // Each block and each gate takes its own flag, kept in synthesis, which would otherwise merge
+  // the equal flops. A beat that breaks the 8-cycle spacing is not taken (main_open, extra_open).
+  logic beat_taken;
+  logic take_main;
+  logic take_extra;
+
+  assign beat_taken = in_valid && !in_start;
+  assign take_main = beat_taken && main_open;
+  assign take_extra = beat_taken && extra_open && extra_ready;
+
+  logic top_gate_open;
+  logic middle_gate_open;
+  logic bottom_gate_open;
+  logic extra_gate_open;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      top_gate_open <= 1'b0;
+      middle_gate_open <= 1'b0;
+      bottom_gate_open <= 1'b0;
+      extra_gate_open <= 1'b0;
+    end else begin
+      top_gate_open <= take_main && top_ready;
+      middle_gate_open <= take_main && middle_ready;
+      bottom_gate_open <= take_main && bottom_ready;
+      extra_gate_open <= take_extra;
+    end
+  end
+
+  // context clock gates
   logic top_clk;
   logic middle_clk;
   logic bottom_clk;
@@ -304,64 +337,62 @@ module alf_ring
 
   alf_clock_gate u_top_gate (
     .clk         (clk),
-    .enable      ((main_open && row_after_one_ready) || context_advance || !rst_n),
+    .enable      (top_gate_open || context_advance || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (top_clk)
   );
 
   alf_clock_gate u_middle_gate (
     .clk         (clk),
-    .enable      ((main_open && (row_after_one_ready || column_start_ready)) || context_advance || !rst_n),
+    .enable      (middle_gate_open || context_advance || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (middle_clk)
   );
 
   alf_clock_gate u_bottom_gate (
     .clk         (clk),
-    .enable      ((main_open && (row_after_one_ready || row_one_ready)) || !rst_n),
+    .enable      (bottom_gate_open || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (bottom_clk)
   );
 
-  // Each block of the context takes its data selects from its own flops, and its take enable
-  // from a flop that also carries context_open, so that the late in_valid and start flag only
-  // meet one registered bit for each block. The copies are kept apart in synthesis, which would
-  // otherwise merge the equal flops.
+  // A window can load at the edge that writes the beat, so the window reads each block as it is
+  // after this edge's write. The engine's advance falls on that edge when the window completed by
+  // a column's last-row beat starts at once, and it then moves the blocks as written.
   logic [2:0][BLOCK_BITS-1:0] context_top;
   logic [2:0][BLOCK_BITS-1:0] context_middle;
   logic [2:0][BLOCK_BITS-1:0] context_bottom;
 
   for (genvar g = 0; g < 3; g++) begin : g_context
-    logic                  top_ready;
-    logic                  middle_ready;
-    logic                  bottom_ready;
+    logic                  top_take;
+    logic                  middle_take;
+    logic                  bottom_take;
     logic                  middle_from_fill;
     logic [BLOCK_BITS-1:0] top;
     logic [BLOCK_BITS-1:0] middle;
     logic [BLOCK_BITS-1:0] bottom;
+    logic [BLOCK_BITS-1:0] middle_written;
+    logic [BLOCK_BITS-1:0] bottom_written;
+    logic [BLOCK_BITS-1:0] top_after;
+    logic [BLOCK_BITS-1:0] middle_after;
+    logic [BLOCK_BITS-1:0] bottom_after;
 
     (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        top_ready <= 1'b0;
-        middle_ready <= 1'b0;
-        bottom_ready <= 1'b0;
+        top_take <= 1'b0;
+        middle_take <= 1'b0;
+        bottom_take <= 1'b0;
       end else begin
-        top_ready <= context_open && next_row_after_one;
-        middle_ready <= context_open && (next_row_after_one || next_column_start);
-        bottom_ready <= context_open && (next_row_after_one || next_row_one);
+        top_take <= take_main && top_ready;
+        middle_take <= take_main && middle_ready;
+        bottom_take <= take_main && bottom_ready;
       end
     end
 
     (* keep *)
     always_ff @(posedge clk) begin
       middle_from_fill <= next_column_start;
-    end
-
-    always_ff @(posedge top_clk) begin
-      if ((in_valid && !in_start && top_ready) || context_advance) begin
-        top <= context_middle[g];
-      end
     end
 
     if (g < 2) begin : g_left
@@ -372,25 +403,8 @@ module alf_ring
         bottom_from_stage <= next_row_after_one;
       end
 
-      always_ff @(posedge middle_clk) begin
-        if ((in_valid && !in_start && middle_ready) || context_advance) begin
-          if (middle_from_fill && !context_advance) begin
-            middle <= block_of(first_fill_rows[g]);
-          end else begin
-            middle <= context_bottom[g];
-          end
-        end
-      end
-
-      always_ff @(posedge bottom_clk) begin
-        if (in_valid && !in_start && bottom_ready) begin
-          if (bottom_from_stage) begin
-            bottom <= block_of(stage_rows[g]);
-          end else begin
-            bottom <= block_of(second_fill_rows[g]);
-          end
-        end
-      end
+      assign middle_written = middle_from_fill ? block_of(first_fill_rows[g]) : bottom;
+      assign bottom_written = bottom_from_stage ? block_of(stage_rows[g]) : block_of(second_fill_rows[g]);
     end else begin : g_right
       logic first_from_store;
       logic store_odd;
@@ -401,26 +415,39 @@ module alf_ring
         store_odd <= next_column_odd;
       end
 
-      always_ff @(posedge middle_clk) begin
-        if ((in_valid && !in_start && middle_ready) || context_advance) begin
-          if (middle_from_fill && !context_advance) begin
-            middle <= first_from_store ? store_blocks[store_odd] : in_block;
-          end else begin
-            middle <= context_bottom[g];
-          end
-        end
-      end
+      assign middle_written = middle_from_fill ? (first_from_store ? store_blocks[store_odd] : beat_data) : bottom;
+      assign bottom_written = beat_data;
+    end
 
-      always_ff @(posedge bottom_clk) begin
-        if (in_valid && !in_start && bottom_ready) begin
-          bottom <= in_block;
-        end
+    assign top_after = top_take ? middle : top;
+    assign middle_after = middle_take ? middle_written : middle;
+    assign bottom_after = bottom_take ? bottom_written : bottom;
+
+    always_ff @(posedge top_clk) begin
+      if (context_advance) begin
+        top <= middle_after;
+      end else if (top_take) begin
+        top <= middle;
       end
     end
 
-    assign context_top[g] = top;
-    assign context_middle[g] = middle;
-    assign context_bottom[g] = bottom;
+    always_ff @(posedge middle_clk) begin
+      if (context_advance) begin
+        middle <= bottom_after;
+      end else if (middle_take) begin
+        middle <= middle_written;
+      end
+    end
+
+    always_ff @(posedge bottom_clk) begin
+      if (bottom_take) begin
+        bottom <= bottom_written;
+      end
+    end
+
+    assign context_top[g] = top_after;
+    assign context_middle[g] = middle_after;
+    assign context_bottom[g] = bottom_after;
   end
 
   assign window_context = {context_bottom, context_middle, context_top};
@@ -428,38 +455,39 @@ module alf_ring
   // four-row stripe of a full-height bottom CTU row, one block row of the last three columns
   alf_clock_gate u_extra_gate (
     .clk         (clk),
-    .enable      (extra_open || !rst_n),
+    .enable      (extra_gate_open || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (extra_clk)
   );
 
+  logic [2:0][BLOCK_BITS-1:0] extra_held;
+
   for (genvar g = 0; g < 3; g++) begin : g_extra
-    logic                  extra_ready;
-    logic [BLOCK_BITS-1:0] row;
-    logic [BLOCK_BITS-1:0] row_in;
+    logic                  extra_take;
+    logic [BLOCK_BITS-1:0] row_written;
 
     (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        extra_ready <= 1'b0;
+        extra_take <= 1'b0;
       end else begin
-        extra_ready <= extra_context_open;
+        extra_take <= take_extra;
       end
     end
 
     if (g == 2) begin : g_newest
-      assign row_in = in_block;
+      assign row_written = beat_data;
     end else begin : g_older
-      assign row_in = extra_rows[g + 1];
+      assign row_written = extra_held[g + 1];
     end
 
     always_ff @(posedge extra_clk) begin
-      if (in_valid && !in_start && extra_ready) begin
-        row <= row_in;
+      if (extra_take) begin
+        extra_held[g] <= row_written;
       end
     end
 
-    assign extra_rows[g] = row;
+    assign extra_rows[g] = extra_take ? row_written : extra_held[g];
   end
 
 endmodule

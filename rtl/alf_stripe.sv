@@ -371,7 +371,7 @@ module alf_stripe
     end
   end
 
-  // line store and stripe buffers, with the window context taken straight from the port
+  // line store and stripe buffers, with the window context
   logic [1:0][BLOCK_BITS-1:0]      store_blocks;
   logic [1:0][31:0]                store_sides;
   logic [31:0]                     store_side;
@@ -381,9 +381,8 @@ module alf_stripe
   logic                            extra_open;
   logic                            context_advance;
 
-  // The kind of the next beat's position is deep logic, and the context's data selects reach about
-  // 3,000 registers, so it is registered. It is then valid one cycle after the counters advance,
-  // well ahead of a beat that keeps the 8-cycle spacing.
+  // The kind of the next beat's position is deep logic, so it is registered. It is then valid one
+  // cycle after the counters advance, well ahead of a beat that keeps the 8-cycle spacing.
   logic main_position;
   logic extra_position;
 
@@ -392,7 +391,7 @@ module alf_stripe
     extra_position <= position.extra;
   end
 
-  // in_valid and the start flag come last, so they only select data behind the context gates
+  // positions at which the ring can take a beat
   logic context_open;
   logic extra_context_open;
 
@@ -423,7 +422,6 @@ module alf_stripe
     .extra_context_open (extra_context_open),
     .main_open          (main_open),
     .extra_open         (extra_open),
-    .in_block           (in_data[BLOCK_BITS-1:0]),
     .context_advance    (context_advance),
     .beat_valid         (beat_valid),
     .beat_data          (beat_data[BLOCK_BITS-1:0]),
