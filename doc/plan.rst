@@ -607,11 +607,14 @@ Clock gates (``alf_clock_gate``, the ASAP7 integrated clock gate) stop the
 classifier, the lanes and the window registers when no block is in flight.
 A gate's enable is formed from registered state only, because the clock tree
 clocks each gate well ahead of its registers and a late enable loses that
-time. The gates of the input register and of the window context therefore
-open in every cycle in which a beat at 8-cycle spacing can be taken at the
-stream position, and ``in_valid`` selects the new data behind them. A beat
-that breaks the spacing is not taken into them, which leaves only the samples
-of that picture changed, and those are unspecified.
+time. The gate of the input register therefore opens in every cycle in which
+a beat at 8-cycle spacing can be taken at the stream position, and
+``in_valid`` selects the new data behind it. The window context is written
+one edge later from the input register. Its take flags are registered at the
+beat's edge and open its gates, and a window that loads at the write edge
+reads the blocks as written. A beat that breaks the spacing is not taken
+into either, which leaves only the samples of that picture changed, and
+those are unspecified.
 The tree stage clones each gate by location, one gate for every group of at
 most 12 registers within 20 um, and puts the free registers of ``core_clk``
 in groups of the same size behind a BUFx4 of their own. Every register
