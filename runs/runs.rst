@@ -576,3 +576,12 @@ only indicative.
      - 69 edges
      - not routed
      - 35,552 (design area)
+   * - bench_5
+     - d906573 (ring context written from the input register)
+     - bench, coverage, four-state check, mutants and synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 31,526 with the macros, 110,622 cells (synthesis)
