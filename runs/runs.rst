@@ -585,3 +585,12 @@ only indicative.
      - not routed
      - not routed
      - 31,526 with the macros, 110,622 cells (synthesis)
+   * - bench_6
+     - 423a012 (frozen RTL) with the bench of 7b7e281
+     - RTL bench (12 of 12), coverage (99.7% of lines) and mutants (28 of 30, 17 of 20), no flow
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -142,6 +142,10 @@ module vvc_alf_tb;
 
   bit core_judged = 1'b0;
   bit held_known = 1'b0;
+
+  // every output is recorded and judged afterwards, where the outcome depends on an unknown serving edge
+  bit free_outputs = 1'b0;
+  logic [271:0] expected_by_beat [int];
   logic [271:0] held_out_data = '0;
 
   // AHB-Lite master
@@ -204,6 +208,7 @@ module vvc_alf_tb;
   int model_count = 0;
   int model_drops = 0;
   int model_rule_breaks = 0;
+  int model_extra_at_edge = 0;
   int model_pictures = 0;
   int picture_first_beat [MAX_PICTURES];
 
@@ -376,6 +381,24 @@ module vvc_alf_tb;
 
     function void check_output(longint at_edge);
       int slot;
+      if (free_outputs) begin
+        if (out_valid === 1'b1) begin
+          if (observed_count < MAX_BEATS) begin
+            observed_edge[observed_count] = at_edge;
+            observed_data[observed_count] = out_data;
+          end
+          observed_count++;
+        end else if (out_valid !== 1'b0) begin
+          output_errors++;
+          fail($sformatf("out_valid unknown at edge %0d", at_edge));
+        end else if (held_known && out_data !== held_out_data) begin
+          output_errors++;
+          fail($sformatf("out_data changed at edge %0d while out_valid was low", at_edge));
+        end
+        held_out_data = out_data;
+        held_known = 1'b1;
+        return;
+      end
       if (expect_head < expect_tail && expect_edge[ring(expect_head)] < at_edge)
         abort("bench: output check fell behind");
       if (expect_head < expect_tail && expect_edge[ring(expect_head)] == at_edge) begin
@@ -812,6 +835,7 @@ module vvc_alf_tb;
       model_count = 0;
       model_drops = 0;
       model_rule_breaks = 0;
+      model_extra_at_edge = 0;
       model_pictures = 0;
       engine_started = 1'b0;
       last_start = 0;
@@ -871,6 +895,10 @@ module vvc_alf_tb;
                                       done_row / ctu_size > 0 && done_row / ctu_size < ctu_rows - 1;
           model_exact[model_count] = !broken;
           model_count++;
+
+          // windows of the four-row bottom stripe that load while their own beat is being written
+          if (picture_height % ctu_size == 0 && row >= picture_height - 4 && start == complete)
+            model_extra_at_edge++;
         end
         first = last;
       end
@@ -969,6 +997,7 @@ module vvc_alf_tb;
     task check_case_against_model();
       logic [31:0] columns;
       logic [31:0] rows;
+      real value;
       run_model();
       if (model_count != expect_count)
         fail($sformatf("%s: the schedule gives %0d outputs, expect.hex %0d", case_name, model_count, expect_count));
@@ -986,6 +1015,9 @@ module vvc_alf_tb;
       if (int'(info_required("drops")) != model_drops)
         fail($sformatf("%s: %0d drops by the schedule, info.txt gives %0d", case_name, model_drops,
                        int'(info_required("drops"))));
+      if (info_number("extra_windows_at_beat_edge", value) && int'(value) != model_extra_at_edge)
+        fail($sformatf("%s: %0d extra-row windows start at their beat's edge, info.txt gives %0d", case_name,
+                       model_extra_at_edge, int'(value)));
       for (int p = 0; p < model_pictures; p++) begin
         set_geometry(picture_size_of[p], ctu_code_of[p]);
         if (int'(info_required($sformatf("picture%0d_width", p))) != picture_width ||
@@ -1269,6 +1301,17 @@ module vvc_alf_tb;
     task run_workload();
       reset_all();
       play_case("workload", 1'b1);
+    endtask
+
+    // the bottom stripe's beats of extra_gaps come 16 to 40 cycles apart, so its extra-row windows start at
+    // the edge of their beat instead of one slot later
+    task run_ctu32();
+      reset_all();
+      play_case("ctu32");
+      play_case("extra_gaps");
+      if (model_extra_at_edge == 0)
+        fail("extra_gaps: no extra-row window starts at its beat's edge");
+      note($sformatf("extra_gaps: %0d extra-row windows started at their beat's edge", model_extra_at_edge));
     endtask
 
     task run_ctu128();
@@ -1829,6 +1872,148 @@ module vvc_alf_tb;
       reg_write(STATUS_REG, 32'h3, "slot_rules: ");
       reg_expect(STATUS_REG, 32'h0, '1, "slot_rules: both cleared: ");
       reg_expect(ERROR_COUNT_REG, 32'h0, '1, "slot_rules: both cleared: ");
+
+      load_case("clear_run");
+      source_from_case();
+      configuration_from_case();
+      check_case_against_model();
+      for (int k = 0; k < model_count; k++)
+        expected_by_beat[model_source[k]] = expect_lines[k + 1][271:0];
+      program_case(1'b0, 1'b1, 1'b1, 1'b1, 1'b1);
+      clear_run_near_beat(24);
+      clear_run_near_beat(28);
+      reg_expect(BANK_REG, bank_value(active_bank, 1'b0, 1'b0), '1, "clear_run: ");
+    endtask
+
+    // RUN cleared next to an extra-row beat
+
+    // the observed outputs against the schedule of the first beats of the source, exactly or by edge only
+    function bit outputs_match(longint origin, int beats, bit edges_only);
+      source_count = beats;
+      run_model();
+      if (observed_count != model_count)
+        return 1'b0;
+      for (int k = 0; k < model_count; k++) begin
+        if (observed_edge[k] != origin + model_edge[k])
+          return 1'b0;
+        if (!edges_only && observed_data[k] !== expected_by_beat[model_source[k]])
+          return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    // In the 16x32 picture of clear_run, the beat X of tile column 2 that holds rows 24 to 27 completes two
+    // windows of column 1, and the one that holds the extra rows 28 to 31 completes a third. Either way
+    // the last of them waits one slot for the engine. A beat two cycles after X is ignored when RUN is
+    // cleared at X or X+1, and the windows that X completed must still leave as the model gives them. X
+    // is swept across the serving window of the RUN write one core edge at a time, at both fabric phases,
+    // because the serving edge is known only to lie between the address phase and the end of the response.
+    task clear_run_near_beat(int row);
+      int extra_beat;
+      longint origin;
+      longint beat_edge;
+      longint fabric_index;
+      longint earliest;
+      longint latest;
+      logic [31:0] status;
+      logic [31:0] counts;
+      string what;
+      int id;
+      int outcome;
+      int last_outcome;
+      int outcomes [3];
+      bit past_window;
+
+      source_from_case();
+      set_geometry(picture_size_of[0], ctu_code_of[0]);
+      extra_beat = beat_index(2, row);
+      if (picture_width != 16 || picture_height != 32 || ctu_size != 32 || required_gap(extra_beat) != SLOT)
+        abort("bench: clear_run is not a 16x32 picture in CTU 32");
+      source_edge[extra_beat + 1] = source_edge[extra_beat] + 2;
+      source_data[extra_beat + 1] = bypass_beat(random_side(bypass_side), 1'b0);
+
+      for (int phase = 0; phase < 2; phase++) begin
+        outcomes = '{0, 0, 0};
+        last_outcome = 0;
+        past_window = 1'b0;
+        for (int offset = -3; !past_window; offset++) begin
+          what = $sformatf("clear_run: beat X of row %0d %0d edges after the RUN write's address phase: ", row, offset);
+          if (offset > EDGE_SWEEP_LIMIT)
+            abort($sformatf("bench: a RUN write still open %0d core edges after its address phase", EDGE_SWEEP_LIMIT));
+          arm_watchdog(20000.0);
+          ahb_wait_idle();
+          reg_write(CONTROL_REG, 32'h1, what);
+
+          // the picture up to X and one more beat, then RUN cleared near X
+          fabric_index = fabric_edge + 100;
+          if (fabric_index % 2 != phase)
+            fabric_index++;
+          beat_edge = first_core_edge_after(fabric_edge_time(fabric_index)) + offset;
+          origin = beat_edge - source_edge[extra_beat];
+          if (origin <= core_edge + 4)
+            abort("bench: no time to queue the picture ahead of its beat X");
+          free_outputs = 1'b1;
+          observed_count = 0;
+          for (int i = 0; i <= extra_beat + 1; i++)
+            stream_push(origin + source_edge[i], source_data[i]);
+          wait_fabric_edge(fabric_index - 1);
+          id = ahb_issue(CONTROL_REG, 1'b1, 32'h0);
+          ahb_wait(id);
+          check_okay(id, what);
+          if (!same_moment(transfer_accept_time[tslot(id)], fabric_edge_time(fabric_index)))
+            abort("bench: the RUN write missed its address phase");
+          earliest = first_core_edge_after(transfer_accept_time[tslot(id)]);
+          latest = first_core_edge_after(transfer_end_time[tslot(id)]) - 1;
+          while (stream_head < stream_tail || core_edge < beat_edge + 64)
+            @(posedge core_clk);
+          free_outputs = 1'b0;
+
+          // 0: the beat after X was taken and broke the spacing, 1: X was taken and the beat after it
+          // ignored, 2: X was ignored
+          if (outcomes[0] + outcomes[1] + outcomes[2] == 0 && phase == 0 && row == 24)
+            active_bank ^= 1;
+          reg_read(STATUS_REG, status, what);
+          reg_read(ERROR_COUNT_REG, counts, what);
+          if (status == 32'h1) begin
+            outcome = 0;
+            if (counts != 32'h1)
+              fail($sformatf("%sERROR_COUNT reads %h after one rule break", what, counts));
+            if (latest < beat_edge + 2)
+              fail({what, "the beat after X was taken although RUN was cleared before it"});
+            if (!outputs_match(origin, extra_beat + 2, 1'b1))
+              fail($sformatf("%s%0d outputs do not leave at the edges of the picture with its rule break", what,
+                             observed_count));
+            reg_write(STATUS_REG, 32'h1, what);
+          end else begin
+            if (status != 32'h0 || counts != 32'h0)
+              fail($sformatf("%sSTATUS reads %h and ERROR_COUNT %h without a rule break", what, status, counts));
+            if (outputs_match(origin, extra_beat + 1, 1'b0)) begin
+              outcome = 1;
+              if (earliest > beat_edge + 1 || latest < beat_edge)
+                fail({what, "X was taken and the beat after it ignored, which the RUN write cannot have caused"});
+            end else if (outputs_match(origin, extra_beat, 1'b0)) begin
+              outcome = 2;
+              if (earliest > beat_edge - 1)
+                fail({what, "X was ignored although RUN was cleared after it"});
+            end else begin
+              outcome = -1;
+              fail($sformatf("%s%0d outputs match neither X taken nor X ignored", what, observed_count));
+            end
+          end
+          if (outcome >= 0) begin
+            if (outcome < last_outcome)
+              fail($sformatf("%soutcome %0d after outcome %0d at an earlier X", what, outcome, last_outcome));
+            last_outcome = outcome;
+            outcomes[outcome]++;
+          end
+          past_window = outcome == 2;
+        end
+        note($sformatf("clear_run: row %0d, phase %0d: beat after X taken %0d times, X taken and the beat after it ignored %0d times, X ignored %0d times",
+                       row, phase, outcomes[0], outcomes[1], outcomes[2]));
+        if (outcomes[0] == 0 || outcomes[1] == 0 || outcomes[2] == 0)
+          fail("clear_run: the sweep did not cross the serving edge of the RUN write");
+      end
+      reg_expect(STATUS_REG, 32'h0, '1, "clear_run: ");
     endtask
 
     // core reset
@@ -2811,7 +2996,8 @@ module vvc_alf_tb;
     bench.note($sformatf("test %s, core clock %.3f ns", test, core_period));
     case (test)
       "workload": bench.run_workload();
-      "ctu32", "ctu64": begin
+      "ctu32": bench.run_ctu32();
+      "ctu64": begin
         bench.reset_all();
         bench.play_case(test);
       end
