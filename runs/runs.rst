@@ -576,6 +576,15 @@ only indicative.
      - 69 edges
      - not routed
      - 35,552 (design area)
+   * - bench_5
+     - d906573 (ring context written from the input register)
+     - bench, coverage, four-state check, mutants and synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 31,526 with the macros, 110,622 cells (synthesis)
    * - bench_6
      - 423a012 (frozen RTL) with the bench of 7b7e281
      - RTL bench (12 of 12), coverage (99.7% of lines) and mutants (28 of 30, 17 of 20), no flow
