@@ -612,3 +612,21 @@ only indicative.
      - 333 edges
      - 0
      - 18,135 (cells)
+   * - route_15
+     - d906573 (ring context from the input register) with the scripts of 2d48ded, clean build, 2 threads
+     - global route; stopped on 517 congested edges
+     - -145.9 (-183.9 before hold repair)
+     - -35.6
+     - -2.9 at FF
+     - 517 edges
+     - not routed
+     - 35,853 (design area)
+   * - route_16
+     - d906573 with the placement stage's scan enable tree of a825145, 6 threads
+     - global route
+     - -197.5 (-187.0 before hold repair)
+     - -40.9
+     - -8.7 at FF
+     - 249 edges
+     - not routed
+     - 35,835 (design area)
