@@ -114,6 +114,11 @@ foreach enable $enable_nets {
   }
 }
 puts "clock enable trees: $enable_buffers buffers"
+
+# The clones share their gate's scan enable net, which spread its leaf groups over up to 158 um and
+# left their SE pins at 0.67 ns of slew at sign-off (release_2), so the tree is built again.
+source flow/scan_enable_tree.tcl
+rebuild_scan_enable_tree [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 detailed_placement
 global_connect
 

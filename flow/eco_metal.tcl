@@ -97,6 +97,17 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt -allow_congestion
 global_connect
+
+# FLOW_ECO_FULL_REROUTE=1 takes out every signal wire and keeps the guides, so that the router starts
+# afresh, since from the kept wires it did not converge in eco_6
+if {[info exists ::env(FLOW_ECO_FULL_REROUTE)] && $::env(FLOW_ECO_FULL_REROUTE) == 1} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rewired
+    }
+  }
+}
 append_report $summary {
   puts "metal ECO: $changed_cells cells new, resized or moved; [dict size $touched] nets touched, $rewired wires taken out"
 }

@@ -7,7 +7,7 @@ STREAM_INPUTS = $(PLATFORM_COPY)/config.mk
 .PHONY: cts global-route route eco final gds layout-picture clock-report views write-views check-views
 
 cts: place
-	$(call openroad_stage,cts,flow/cts.tcl,$(FLOW_BUILD)/5_cts.odb,$(FLOW_BUILD)/4_place.odb $(ROUTE_COMMON))
+	$(call openroad_stage,cts,flow/cts.tcl,$(FLOW_BUILD)/5_cts.odb,$(FLOW_BUILD)/4_place.odb $(ROUTE_COMMON) flow/scan_enable_tree.tcl)
 
 # Congested edges that the global route may leave to the detailed router. The bound keeps a
 # global route that has failed outright out of a two-hour detailed route; route_10's router

@@ -48,29 +48,35 @@ proc build_scan_enable_tree {enable_net pins tree_buffer} {
   puts "scan enable tree: $tree_buffers buffers in $level levels"
 }
 
-# the tree taken apart and built again on the present locations of its loads
+# The tree taken apart and built again on the present locations of its loads. Every buffer that
+# scan_en reaches behind its port buffer goes, the repair's as well as the tree's own, and the pins
+# behind them become the loads.
 proc rebuild_scan_enable_tree {tree_buffer} {
   set block [ord::get_db_block]
-  set buffers [lmap inst [$block getInsts] {expr {[string match scan_enable_tree_* [$inst getName]] ? $inst : [continue]}}]
-  if {[llength $buffers] == 0} {
-    error "no scan enable tree to rebuild"
+  set port_net [[$block findBTerm scan_en] getNet]
+  set port_buffers [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  if {[llength $port_buffers] != 1 || [[lindex $port_buffers 0] findITerm Y] eq "NULL"} {
+    error "scan_en does not reach one port buffer"
   }
-  set tree_nets {}
-  foreach inst $buffers {
-    lappend tree_nets [[$inst findITerm Y] getNet]
-  }
-  set enable_net {}
-  foreach inst $buffers {
-    set input_net [[$inst findITerm A] getNet]
-    if {$input_net ni $tree_nets} {
-      set enable_net $input_net
-      break
-    }
-  }
+  set enable_net [[[lindex $port_buffers 0] findITerm Y] getNet]
+  set buffers {}
+  set nets {}
   set pins {}
-  foreach net $tree_nets {
+  set pending [list $enable_net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getInst] ni $buffers} {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        set output [[$inst findITerm Y] getNet]
+        lappend nets $output
+        lappend pending $output
+      } else {
         lappend pins $iterm
       }
     }
@@ -78,8 +84,14 @@ proc rebuild_scan_enable_tree {tree_buffer} {
   foreach inst $buffers {
     odb::dbInst_destroy $inst
   }
-  foreach net $tree_nets {
+  foreach net $nets {
     odb::dbNet_destroy $net
+  }
+  foreach iterm $pins {
+    if {[$iterm getNet] ne $enable_net} {
+      $iterm disconnect
+      $iterm connect $enable_net
+    }
   }
   puts "scan enable tree: [llength $buffers] buffers taken out, [llength $pins] loads"
   build_scan_enable_tree $enable_net $pins $tree_buffer
