@@ -630,3 +630,21 @@ only indicative.
      - 249 edges
      - not routed
      - 35,835 (design area)
+   * - route_17
+     - 9eb1e9f (scan enable tree built again after the gate clones), frozen RTL, from release_2's global placement, 6 threads
+     - global route
+     - -150.9 (-155.9 before hold repair)
+     - -138.0
+     - -30.8 at FF
+     - 41 edges
+     - not routed
+     - 35,900 (design area)
+   * - eco_7
+     - 9eb1e9f's metal ECO with FLOW_ECO_FULL_REROUTE=1 on release_2's routed database, 8 threads
+     - detailed route and extraction of the ECO
+     - -892.6 extracted (-113.2 estimated before the route)
+     - -235.4
+     - -6.3 at FF
+     - not recorded
+     - 0 router violations
+     - 36,085 (design area)

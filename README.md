@@ -8,50 +8,43 @@ adds the CC-ALF correction, and returns each block on the same link. It is one
 flat block on ASAP7 at 1.0 GHz with 15 SRAM macros, an AHB-Lite slave on a
 400 MHz fabric clock for coefficients and configuration, and full scan.
 
-![routed layout of route_10, cells shaded by unit](runs/route_10.png)
+![routed layout of release 1.0, cells shaded by unit](runs/release_2.png)
 
 ## Targets and results
 
-Figures come from the runs named, recorded in runs/ with their commits. The
-design is not signed off. The RTL is frozen at commit 423a012, whose bench,
-coverage and mutant runs pass (bench_4, and bench_6 with two more bench
-checks). On it, the scripts of 7a5224e
-(LVT base flavour, one clock tree down to the leaf drivers, SRAM clock
-branches, stage margins and a fresh global route before hold repair) route
-the block without a violation (route_10), and SLVT swaps on the routed
-database take it to -152.3 ps at SS (eco_4). Its sign-off run is signoff_4,
-and eco_5 repeats eco_4 with the repair stage of 63cfd40.
-Where a row names signoff_3 or route_5, the figure is of the previous RTL
-(e339747). Since 87f2387 the global route stage routes the block afresh
-after hold repair. From clean build folders, route_12 (frozen RTL) and
-route_13 (the input register of b9fea14, not merged) ran those scripts
-through the global route stage, and their figures appear in the status
-below. Release 1.0 has not been made.
+Release 1.0 is commit 2d48ded (tag `release-1.0`), on the frozen RTL of
+423a012. Since f6b4603, main carries the RTL of d906573, which writes the
+ring's context from the input register and has not yet been through a
+detailed route (route_15, route_16). Its figures come from one `make signoff` from a clean checkout of
+that commit (release_2, recorded in runs/ with every check that failed). The
+design is not signed off: `make signoff` ends on SIGNOFF FAIL, and
+`signoff run --release` on the same build fails (release_2). Rows that name
+another run give that run's figure, recorded in runs/ with its commit.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 ns | routed and extracted: -168.9 ps, TNS -147.5 ns; after SLVT swaps on the routed database -152.3 ps, 2,524 endpoints, -79.6 ns at sign-off; met at TT and FF | route_10, eco_4, signoff_4 |
-| hold, every corner | met | met at SS; -2.7 ps at TT (1 endpoint) and -19.6 ps at FF (13 endpoints), in both modes | signoff_4 |
-| throughput | one block per 8 cycles | 8.000 cycles per block in steady state | bench_4, bench run `workload` |
-| latency without stalls | at most 28 cycles | 28, and 44 including waits | bench_4, bench run `workload` |
-| bench | bit-exact and cycle-exact | 12 of 12 runs pass on 423a012; the gate-level runs passed with the bench of bench_4 (24 items) | bench_6; signoff_4 |
-| mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 17 of 20 (85.0%) | bench_6 |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | bench_6 |
-| cells | about 50,000 estimated | 109,060 synthesized, 123,281 placed and 134,314 after global route, taps aside (423a012); the plan's size table per unit explains the difference | size_1, place_17, route_9 |
+| core clock at SS, 0.63 V, 100 C | 1.0 ns | routed and extracted: -163.0 ps, TNS -163.8 ns; after SLVT swaps on the routed database -153.3 ps, 2,821 endpoints, -115.5 ns at sign-off; -19.2 ps at TT (57 endpoints); met at FF | release_2 |
+| hold, every corner | met | met at SS; -1.3 ps at TT (1 endpoint) and -22.1 ps at FF (32 endpoints) in `func`, -10.6 and -26.5 ps in `shift` | release_2 |
+| throughput | one block per 8 cycles | 8.000 cycles per block in steady state | release_2, bench run `workload` |
+| latency without stalls | at most 28 cycles | 28, and 44 including waits | release_2, bench run `workload` |
+| bench | bit-exact and cycle-exact | 12 of 12 runs pass, and the gate-level runs pass (24 items); the bench of bench_6 adds two checks and passes on the same RTL | release_2, bench_6 |
+| mutants | 85% of all, 70% of control | 27 of 30 (90.0%), 17 of 20 (85.0%); 28 of 30 with the bench of bench_6 | release_2, bench_6 |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | release_2 |
+| cells | about 50,000 estimated | 109,045 synthesized, 135,678 routed, taps aside; the plan's size table per unit explains the difference | release_2, size_1 |
 | utilization at start | 53% | 53.0% | place_17 |
-| outline | about 2:1, long side west to east, die at most 64,000 um2 | die 355.05 x 179.28 um (63,653 um2), core 351.81 x 176.04 um | place_17 |
-| SLVT share | at most 25% of cells | 17.3% after the swaps; LVT 77.3%, RVT 5.3% (hold delay cells) | eco_4 |
-| clock tree (plan's budget) | insertion at most 450 ps, register skew 80 ps, 40 ps between connected registers, SRAM lead 25 to 55 ps at FF | routed and extracted: core_clk insertion 582.3 ps, register skew 118.9 ps, 115.1 ps between connected registers, 4 of 18 SRAM pins within their lead; 485.9, 70.3 and 45.6 ps on the tree stage's estimate | route_10, cts_16 (`scripts/clock_report.tcl`) |
-| port budgets in the timing model | input stream 400 ps, output stream 450 ps, AHB-Lite 1.1 ns each way | input stream 570.2 ps from the mean clock arrival to the first register at SS against 570 ps (`in_valid`); met at TT and FF; output stream and AHB-Lite met | views_2 |
-| port-register skew | at most 50 ps on core_clk | 69.8 ps at SS, 95 of 3,206 port registers over | signoff_4 |
-| clock-pin slew | at most 60 ps at TT | 73.3 ps, 1 of 13,366 pins | signoff_4 |
-| slew and capacitance | Liberty's and the SDC's limits | 1,051 pins over the slew limit at SS, led by the scan enable tree's leaves (0.54 ns); 1 over the capacitance limit | signoff_4 |
-| static IR drop | at most 3% per rail | 1.92% on VDD, 1.87% on VSS at 127 mW on the workload at TT (SRAM power from the specification's figures, an estimate) | signoff_4 |
-| routing | signals M1 to M7, power M8 and M9, no violation | 215 edges over capacity after global route, then 0 router violations after 17 detailed-route iterations; the sign-off run on the repaired database fails the routing rules for the lost patch shapes. With the scripts of 87f2387 the global route leaves 271 edges (69 on b9fea14) | route_9, route_10, signoff_4, route_12, route_13 |
-| DRC and LVS | no class of error beyond a stock block's | pass on eco_5 (`--only drc,lvs`). eco_4 failed six rule classes and 12 GDS shapes, because its extraction dropped the router's patch shapes before the database was written (fixed in 63cfd40) | eco_5, signoff_4 |
+| outline | about 2:1, long side west to east, die at most 64,000 um2 | die 355.05 x 179.28 um (63,653 um2), core 351.81 x 176.04 um | release_2 |
+| SLVT share | at most 25% of cells | 16.6% after the swaps; LVT 77.6%, RVT 5.8% (hold delay cells) | release_2 |
+| clock tree (plan's budget) | insertion at most 450 ps, register skew 80 ps, 40 ps between connected registers, SRAM lead 25 to 55 ps at FF | routed and extracted: core_clk insertion 572.9 ps, register skew 115.9 ps; fabric_clk 490.8 and 179.3 ps; 151.5 ps between connected registers of the slave; 6 of 18 SRAM pins within their lead | release_2 (`scripts/clock_report.tcl`) |
+| port budgets in the timing model | input stream 400 ps, output stream 450 ps, AHB-Lite 1.1 ns each way | input stream 604.0 ps from the mean clock arrival to the first register at SS against 570 ps (`in_valid`); met at TT and FF; output stream and AHB-Lite met | release_2 (`scripts/check_views.py`) |
+| port-register skew | at most 50 ps on core_clk | 59.6 ps at SS, 34 of 3,206 port registers over; fabric_clk 128.7 ps against 125 ps | release_2 |
+| clock-pin slew | at most 60 ps at TT | 64.9 ps, 3 of 13,366 pins | release_2 |
+| slew and capacitance | Liberty's and the SDC's limits | 967 pins over the slew limit at SS, led by the scan enable pins of the clock gate clones (0.669 ns); 2 over the capacitance limit | release_2 |
+| static IR drop | at most 3% per rail | 1.93% on VDD, 1.87% on VSS at 127.4 mW on the workload at TT (SRAM power from the specification's figures, an estimate) | release_2 |
+| routing | signals M1 to M7, power M8 and M9, no violation | 333 edges over capacity after global route, then 0 router violations after 8 detailed-route iterations; the routing check finds nothing | release_2 |
+| DRC and LVS | no class of error beyond a stock block's | pass (86,859 markers in 16 rules that stock blocks break too) | release_2 |
 
 The requirements estimate about 50,000 cells. Synthesis of the frozen RTL
-gives 109,060, because the window and ring registers, the classifier's
+gives 109,045, because the window and ring registers, the classifier's
 single-cycle gradient sums and the lanes' multipliers and adder trees take
 82% of the cells (doc/plan.rst, Size; runs/size_1.rst).
 
@@ -64,82 +57,66 @@ Closed:
   review table (`doc/`), integration notes (`doc/integration.rst`), the
   reference model (`model/`) and the bench cases (`tests/cases/`, written by
   `tests/gen_cases.py`).
-- Full RTL at size with two luma lanes, frozen at commit 423a012. The
-  top-level bench passes all twelve runs, coverage is 99.7% of lines and
-  99.5% of branches, and mutants pass at 93.3% and 85% (bench_6, which
-  lists the five survivors, three of them checked with tools on their own
-  module and two argued).
+- Full RTL at size with two luma lanes, frozen at commit 423a012 for
+  release 1.0. The top-level bench passes all twelve runs, coverage is
+  99.7% of lines and 99.5% of branches, and mutants pass at 93.3% and 85%
+  with the bench of bench_6, which lists the five survivors, three of them
+  checked with tools on their own module and two argued. On main the RTL of
+  d906573 passes the same bench, 99.7% and 99.5% of coverage, the
+  four-state check, and mutants at 90.0% and 80.0% (bench_5, route_15).
 - Constraints for the `func` and `shift` modes, ORFS synthesis at the slow
   corner without the withdrawn 256x256 macro, and the team's floorplan (pin
   order in `flow/pin_order.txt`), power grid, placement, clock tree,
   routing, repair and finishing stages, with eight scan chains.
 - Threshold flavours: LVT for logic, flops and the clock tree, SLVT by
-  repair, RVT only in hold delay cells. On the same placement the LVT base
-  took the slow corner from -210.2 ps and -147.4 ns to -22.2 ps and -0.02 ns
-  (place_16).
+  repair, RVT only in hold delay cells (place_16).
 - Hand-off views and their check (`make views`, `scripts/check_views.py`),
-  seen to fail on damaged views (views_1), built from the routed frozen RTL
-  (views_2).
-- On the routed frozen RTL (signoff_4): bench, coverage, mutants,
-  equivalence, gate-level simulation, crossings, constraints and exceptions,
-  the power grid, IR drop, placement and the goals pass; the floorplan check,
-  the scan shift simulation through all eight chains and the four-state check
-  pass.
+  seen to fail on damaged views (views_1), built by release_2.
+- Release 1.0 (release_2): `make signoff` from a clean checkout runs to the
+  end. Routing, DRC and LVS find nothing on the routed database. Bench,
+  coverage, mutants, equivalence, gate-level simulation, crossings,
+  constraints and exceptions, the power grid, IR drop, placement and the
+  goals pass, and so do the floorplan check, the scan shift simulation
+  through all eight chains and the four-state check.
 
 Open (signoff/pending lists each miss with its figure):
-- Setup at SS: -152.3 ps, 2,524 endpoints, -79.6 ns (signoff_4). Most of the
-  TNS is the input stream into the ring's context registers: the 400 ps
-  input delay leaves about 570 ps to more than 2,000 registers across the
-  logic band (route_9). Then come the classifier's first stage, the engine
-  queue's head entries and the luma lanes' final sums. The routed repair's
-  second part (sizing and buffering with a second route) was not run.
-- Hold: -19.6 ps at FF on 13 endpoints, the worst a scan input, and -2.7 ps
-  at TT on one.
-  The global route stage's hold repair found 696 endpoints and inserted two
-  buffers (route_9).
-- Routing rules, DRC and LVS failed on eco_4, because its extraction dropped
-  the router's patch shapes before the database was written (signoff_4).
-  With the fix (63cfd40) eco_5 keeps every patch and passes DRC and LVS in a
-  partial run; the routing rules and the full run have not been rerun on it.
-- The routed clock tree is 96 ps later than its estimate at its latest
-  register: insertion 582.3 ps against the plan's 450 ps, register skew
-  118.9 ps, port-register skew 69.8 ps against 50 ps, one clock pin at
-  73.3 ps of slew against 60 ps at TT (route_10, signoff_4). The clock nets
-  share M4 to M7 with the signals and detour round the congestion at the
-  macro row (route_9).
-- Slew: 1,051 pins at SS, led by the scan enable tree's leaves, which the
-  functional mode's case analysis keeps out of repair.
-- The design loses a median 39 ps per endpoint between the placement
-  estimate and the global route, more than the tree stage's 40 ps margin
-  covers (route_8).
-- The input stream misses its budget in the slow timing model by 0.2 ps
-  (views_2).
-- Release 1.0. `make signoff` from a clean checkout of f8dbe7c stopped at
-  the global route stage, which then failed on any overflow, with 183
-  congested edges (release_1). The stage now stops above 250 edges, but
-  with the scripts of 87f2387 the frozen RTL's global route leaves 271
-  (route_12), so a clean `make signoff` of the frozen RTL still stops there.
-  A clean run from synthesis to the end of the global route stage took 64
-  minutes in route_13 and 2 hours 20 minutes in release_1. The detailed
-  route took about 110 minutes in route_10, and the sign-off run about 85
-  minutes in signoff_4.
-- The input register ahead of the ring context (b9fea14, not merged) takes
-  the global route stage to -147.7 ps, -49.7 ns and 69 congested edges,
-  against -192.5 ps, -69.9 ns and 271 edges on the frozen RTL (route_12,
-  route_13). Its bench and coverage pass (bench_5) and its mutants pass at
-  90.0% and 80.0% of control mutants (route_13). The bench case
-  `extra_gaps` now exercises the ring's extra-row path (bench_6), but it
-  has not been run on b9fea14, and its control survivors (the ring's read
-  enable, the queue's age limit and the line store's `near_valid`) are
-  answered only by the arguments and proofs of bench_6 on the frozen RTL.
-- The metal ECO of the routed repair (`FLOW_ECO_REROUTE=1`) estimates
-  -69.5 ps before its route, but its detailed route from the kept wires
-  held about 4,900 violations from its 20th iteration and was stopped
-  (eco_6). Routing the whole block again from the guides has not been
-  tried.
-- The global route stage's hold repair leaves -28.6 ps at FF on the frozen
-  RTL and -25.7 ps on b9fea14, ending on the margin warning, with the scan
-  inputs of the ring's registers in the lead (route_12, route_13).
+- Setup at SS: -153.3 ps, 2,821 endpoints, -115.5 ns, and at TT -19.2 ps on
+  57 endpoints (release_2). Most of the TNS is the input stream into the
+  ring's context registers, then the classifier's first stage, the engine
+  queue's head entries and the luma lanes' final sums. The flavour swaps
+  ran out of candidates at 16.6% SLVT. The routed repair's second part
+  (sizing and buffering with a second route) is not in `make signoff`.
+- Hold: -22.1 ps at FF on 32 endpoints in `func`, -26.5 ps in `shift`, and
+  -1.3 and -10.6 ps at TT on one endpoint (release_2). The global route
+  stage's hold repair ends on the margin warning (RSZ-0064).
+- The routed clock tree exceeds the plan's budget: core_clk insertion 572.9
+  ps against 450 ps, register skew 115.9 ps, port-register skew 59.6 ps
+  against 50 ps, fabric_clk port skew 128.7 ps against 125 ps, and 3 clock
+  pins at up to 64.9 ps of slew against 60 ps at TT (release_2).
+- Slew: 967 pins at SS, led by the scan enable pins of the clock gate
+  clones, which the tree stage connects to their gate's scan enable leaf
+  net, and 2 outputs over the capacitance limit (release_2).
+- The input stream misses its budget in the slow timing model by 34 ps
+  (604.0 against 570 ps, release_2).
+- `signoff run --release` fails while these are open (release_2).
+- The timing of one run does not predict the next: route_12 and release_2,
+  same RTL and scripts, ended the global route stage at -69.9 and -152.6 ns
+  of TNS. The placement stage's database differs in two cell orientations
+  between runs at 8 threads, and the later stages amplify that.
+- Since the release, the following have landed and are measured only up to
+  the global route: the RTL of d906573, whose global route ends at -35.6
+  and -40.9 ns of TNS against -152.6 ns for the frozen RTL and with 249
+  congested edges once the scan enable tree is rebuilt (route_15,
+  route_16); the scan enable tree built again on the final placement, which
+  takes its wire from 51,380 to 13,819 um (route_14); and the tree built again after the tree stage's gate clones, which
+  halves its worst leaf net and leaves 41 congested edges on release_2's
+  global placement (route_17). Their effect on the sign-off slew figure is
+  not yet measured.
+- The metal ECO on release 1.0's routed database, routed again from the
+  guides alone (`FLOW_ECO_FULL_REROUTE=1`), estimated -113.2 ps and -30.8
+  ns before its route and reached 0 router violations, but its extracted
+  timing came out at -892.6 ps at SS and -407.2 ps at FF, not yet explained
+  (eco_7). Its database is not used.
 
 ## Use
 
@@ -150,7 +127,7 @@ Open (signoff/pending lists each miss with its figure):
 | `make place-timing` | synthesis, global placement, repair and legalization, and the placed timing report |
 | `make check-place`, `make check-floorplan` | CI's global placement, which leaves out the timing-driven passes, and the floorplan, scan and SLVT targets on it |
 | `make cts`, `make global-route`, `make route` | clock tree, global route with repairs, detailed route |
-| `make eco` | repair on the extracted routed database: SLVT swaps on the failing paths, which keep every wire; with `FLOW_ECO_REROUTE=1` also the metal ECO (`flow/eco_metal.tcl`: electrical repair, hold, setup, locked legalization and a detailed route from the kept wires) for what the swaps leave |
+| `make eco` | repair on the extracted routed database: SLVT swaps on the failing paths, which keep every wire; with `FLOW_ECO_REROUTE=1` also the metal ECO (`flow/eco_metal.tcl`: electrical repair, hold, setup, locked legalization and a detailed route from the kept wires, or with `FLOW_ECO_FULL_REROUTE=1` from the guides alone) for what the swaps leave |
 | `make final`, `make gds` | fill and extraction of the repaired database, GDS |
 | `make layout-picture` | `build/flow/layout.png` from the routed database: the macros outlined and named, and the standard cells shaded by unit with a legend. A cell whose name lacks the hierarchy takes the unit of the cells it drives |
 | `make views` | hand-off views in `build/flow/views`: GDS, abstract LEF, a timing model for SS, TT and FF, the routed netlist with scan, SPEF for the slow and fast corners and the SDC of each mode, then `make check-views` |
