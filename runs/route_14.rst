@@ -20,8 +20,8 @@ The placement stage now takes the tree apart and builds it again on the
 final locations, with the same groups of at most 24 pins
 (``flow/scan_enable_tree.tcl``, shared with the global placement stage),
 and its electrical repair runs with the scan controls free. route_14 ran
-these scripts from release_2's global placement (6 threads) through the
-global route stage. It is compared with release_2 (8 threads, same RTL and
+these scripts from release_2's synthesis (6 threads), with a global
+placement of its own, through the global route stage. It is compared with release_2 (8 threads, same RTL and
 otherwise the same scripts).
 
 .. list-table::

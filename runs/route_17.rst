@@ -29,7 +29,7 @@ threads, so that the global placement is the same as release_2's.
      - no
      - placement
      - placement and tree stage
-   * - Loads of the tree at the tree stage
+   * - Loads of the tree rebuilt at the tree stage
      - not rebuilt
      - not rebuilt
      - 14,601 (1,222 gate clones)

@@ -595,7 +595,7 @@ only indicative.
      - not run
      - not run
    * - route_14
-     - scan enable tree built again in the placement stage (committed with this record), from release_2's global placement
+     - scan enable tree built again in the placement stage (committed with this record), from release_2's synthesis, 6 threads
      - global route
      - -201.0 (-162.1 before hold repair)
      - -166.8
