@@ -78,5 +78,39 @@ A setup miss of 407 ps at FF points at the clock network, whose wires were
 taken out with the rest and routed again from guides, rather than at the
 repaired logic, but the worst paths were not read before this record. The
 ECO's database is therefore not used, and the routed repair stays open.
+Cause of the extracted miss
+---------------------------
+
+The worst paths and the parasitics of the ECO's database were read
+afterwards, with the repaired and routed database and its SPEF against
+release_2's routed database and the SPEF that the repair started from. The
+clock network is not the cause: the 3,742 clock nets hold 8.38 pF before and
+8.42 pF after, and the worst path's clock arrivals at SS are 493.1 ps at launch and 1,421.5 ps at
+capture after the ECO, against 491.2 and 1,418.4 ps in release_2's sign-off
+report. The worst path at SS is release_2's worst path, from
+``g_luma[1].u_luma_lane.u_sum.stage3_carry`` to ``filtered[3]``, but its
+first buffer (``place30666``, BUFx3 in SLVT, neither moved nor resized by
+the repair) now drives a wire of 115.9 fF with 609.8 ps of wire delay::
+
+   net          before the ECO       after the ECO
+   net30658     40.7 fF, 4.67 kohm   114.5 fF, 12.69 kohm (guides: 61 -> 322 boxes)
+   net42519     -                    63.8 fF, 7.84 kohm (a repair buffer's net)
+
+The net's pins changed in the repair, so the incremental global route
+routed it again, and it did so on a block that it finished with congestion
+(GRT-0115, ``-allow_congestion``): the guides grew from 61 to 322 boxes and
+the detailed router followed them. Of the 137,400 nets in both databases,
+20 more than doubled their resistance (by 500 ohm or more) and 32 grew by
+half and 5 fF; the total wire capacitance is unchanged (359.3 and 358.1 pF).
+Cell displacement is not the cause either: the legalization moved 69 cells,
+68 of them by less than 2 um. The repair timed these nets on their old
+extracted wires and never saw the detours, since the stage has no timing
+between the incremental global route and the detailed route.
+
+A metal ECO therefore needs a timing check on the touched nets' new guides
+(or a repair on global-route parasitics of those nets) before the detailed
+route, and a route of the touched nets that is held to their old length.
+Neither is written yet.
+
 Not run: the sign-off command, DRC and LVS on the ECO's database, and a
 route that keeps the clock nets' wires.

@@ -115,8 +115,11 @@ Open (signoff/pending lists each miss with its figure):
 - The metal ECO on release 1.0's routed database, routed again from the
   guides alone (`FLOW_ECO_FULL_REROUTE=1`), estimated -113.2 ps and -30.8
   ns before its route and reached 0 router violations, but its extracted
-  timing came out at -892.6 ps at SS and -407.2 ps at FF, not yet explained
-  (eco_7). Its database is not used.
+  timing came out at -892.6 ps at SS and -407.2 ps at FF (eco_7). The cause
+  is the incremental global route, which routed the repair's touched nets
+  again on a congested block: the worst path's first net grew from 40.7 to
+  114.5 fF, and 20 nets more than doubled their resistance, while the clock
+  nets stayed as they were. Its database is not used.
 
 ## Use
 
