@@ -7,11 +7,13 @@ its east edge, and has its AHB-Lite slave, clocks, resets and scan ports on
 the south edge. Nothing connects on the north edge. The block uses every
 metal layer from M1 to M9, so the parent routes around it and not over it.
 
-The hand-off views are built from the routed frozen RTL (423a012): route_10
-with the SLVT swaps of eco_4, filled and extracted (views_2). That design is
-not signed off. It misses setup at the slow corner by 152.3 ps and hold at
-the fast corner by 19.6 ps (eco_4), and its sign-off run is signoff_4.
-Figures below name the run they come from.
+The hand-off views of release 1.1 are built by ``make signoff`` from a clean
+checkout of ca58961 (release_3): the RTL of d906573, routed, with the SLVT
+swaps of its repair stage, filled and extracted. That design is not signed
+off. It misses setup at the slow corner by 222.8 ps and hold at the fast
+corner by 13.2 ps, and its views check passes (release_3). The views of
+release 1.0 came from the frozen RTL (423a012) in release_2. Figures below
+name the run they come from.
 
 Outline
 -------
@@ -40,6 +42,11 @@ The outline therefore follows the netlist and changes when the RTL does.
      - 63,653
      - 351.81 x 176.04
      - floorplan stage of place_17
+   * - RTL of d906573, frame of 1.62 um
+     - 355.428 x 179.28
+     - 63,721
+     - 352.188 x 176.04
+     - floorplan stage and sign-off command of release_3
 
 The sign-off command reported a die area of 63,546.9 um2 and a core area of
 61,259.8 um2 for signoff_3, which is 0.1% below the rectangle of the route_5
@@ -249,8 +256,10 @@ Clocks
 each other. Every crossing between them is inside the block, so the parent
 needs no relation between the two clocks. Each clock has its own tree inside
 the block, and the timing models carry its insertion delay in their arcs.
-On the routed frozen RTL (eco_4) the slow-corner insertion over every sink
-is 582.3 ps on ``core_clk`` and 456.3 ps on ``fabric_clk`` (route_10).
+On the routed database of release_3 the slow-corner insertion is 517.4 ps
+on ``core_clk`` and 411.4 ps on ``fabric_clk`` (``scripts/clock_report.tcl``),
+and the sign-off command reads the mean register arrival at 439.2 and
+348.7 ps.
 
 The port budgets count from the clock edge at the block's own registers,
 taken at the register nearest the mean arrival of each clock. The other end
@@ -332,10 +341,10 @@ core, so their lengths follow each netlist.
 
    * - Chains
      - Clock
-     - Flip-flops each on eco_4
+     - Flip-flops each on release_3
    * - 0 to 5
      - ``core_clk``
-     - 1,867
+     - 1,868
    * - 6
      - ``core_clk``
      - 1,866
@@ -343,8 +352,10 @@ core, so their lengths follow each netlist.
      - ``fabric_clk``
      - 296
 
-These lengths come from the floorplan check on the routed database of eco_4
-(signoff_4), which found 13,364 scan flip-flops on the eight chains. The
+These lengths come from the scan shift simulation on the routed database of
+release_3 (``scripts/scan_shift.sh``), 13,370 scan flip-flops on the eight
+chains; the frozen RTL's routed database of eco_4 had 1,867 in chains 0 to 5
+(signoff_4). The
 scan flip-flop of the kit has only an inverted output, so a chain inverts
 when it holds an odd number of inverting stages. ``scripts/scan_shift.sh``
 traces every chain of a database and reports its length and polarity.
@@ -353,19 +364,19 @@ In shift, ``scan_mode`` and ``scan_en`` are high, ``core_rst_n`` is held
 high, and both clocks run at 10 ns from the tester. ``scan_mode`` bypasses
 the core reset synchronizer, and ``scan_en`` opens every clock gate. The
 shift constraints (``constraints/shift.sdc``) allow 2.0 ns of input and
-output delay on every port. In signoff_4 shift setup passed at every corner
-(+374.8 ps at the slow corner), and shift hold missed by 19.6 ps at the fast
-corner on the same 13 endpoints as the functional mode. The scan shift
-simulation of the routed eco_4 netlist passed through all eight chains
-(2,125 shift cycles of each clock), without delays. Capture with ``scan_mode`` high and ``scan_en`` low
+output delay on every port. In release_3 shift setup passed at every corner
+(+291.1 ps at the slow corner), and shift hold missed by 13.2 ps at the fast
+corner on the same 22 endpoints as the functional mode. The scan shift
+simulation of the routed release_3 netlist passed through all eight chains
+(2,126 shift cycles of each clock), without delays. Capture with ``scan_mode`` high and ``scan_en`` low
 is not a constrained mode and has not been timed.
 
 Power and IR drop
 -----------------
 
 The static IR limit is 3% per rail, and the block and the parent share it,
-because their drops add. The block's figures below come from signoff_4 on
-eco_4, at the typical corner (0.70 V) with the activity of the sustained
+because their drops add. The block's figures below come from release_3,
+at the typical corner (0.70 V) with the activity of the sustained
 workload run of the testbench.
 
 .. list-table::
@@ -375,16 +386,16 @@ workload run of the testbench.
      - Value
      - Run
    * - Power on the workload
-     - 127.4 mW, an estimate
-     - signoff_4
+     - 124.5 mW, an estimate
+     - release_3
    * - Static IR drop on ``VDD``
-     - 1.92% (13.5 mV), an estimate
-     - signoff_4
+     - 1.90% (13.3 mV), an estimate
+     - release_3
    * - Static IR drop on ``VSS``
      - 1.87% (13.1 mV), an estimate
-     - signoff_4
+     - release_3
    * - Left to the parent on ``VDD``
-     - 1.08% (7.6 mV), up to the block's M9 straps
+     - 1.10% (7.7 mV), up to the block's M9 straps
      -
    * - Left to the parent on ``VSS``
      - 1.13% (7.9 mV), up to the block's M9 straps
@@ -403,8 +414,8 @@ corner with a 10% derate instead of 5%. These figures therefore rest on
 typical SRAM timing or on the per-macro power of the design plan:
 
 * setup and hold at the slow and fast corners on every path into or out of a
-  macro (signoff_4)
-* the power on the workload and both IR drop figures (signoff_4)
+  macro (release_3)
+* the power on the workload and both IR drop figures (release_3)
 
 Views
 -----

@@ -792,7 +792,10 @@ frame of six rows (1.62 um) around it gives a die of 355.1 by 179.3 um, or
 63,650 um2, within the 64,000 um2 outline that the specification sets for the
 frozen RTL. The first estimate of 7,000 um2 of
 cells and about 50,000 cells was less than half of what the two-lane RTL
-needs, and the outline follows the synthesized size.
+needs, and the outline follows the synthesized size. The RTL of d906573,
+with the ring's context written from the input register, synthesizes to
+110,622 cells and gives a core of 352.2 by 176.0 um and a die of 355.4 by
+179.3 um, or 63,721 um2 (release_3).
 
 The twelve 256x128 macros (16.72 by 84 um, pins on the left edge on M4) stand
 in one row along the north edge, in six pairs. The west macro of a pair is

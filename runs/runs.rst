@@ -648,3 +648,21 @@ only indicative.
      - not recorded
      - 0 router violations
      - 36,085 (design area)
+   * - route_18
+     - c5eda28 (branch fs: the filter sum's upper byte added in stage 3; not merged), from an empty build folder, 6 threads
+     - global route
+     - -212.1
+     - -59.1
+     - -9.8 at FF
+     - 263 edges
+     - not routed
+     - 36,115 (design area)
+   * - release_3
+     - ca58961 (release 1.1, RTL of d906573), clean make signoff
+     - sign-off (SIGNOFF FAIL), own checks
+     - -222.8 at sign-off (-201.9 at global route)
+     - -34.3
+     - -13.2 at FF
+     - 140 edges
+     - 0
+     - 17,906 (cells)
