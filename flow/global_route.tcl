@@ -43,9 +43,12 @@ timing_summary "global route" $summary
 # Every round ends with the moved cells' nets routed again. Setup repair is bounded: each move waits
 # for the incremental global route, and an unbounded run had not finished its first report line
 # after 35 minutes.
+# The routed wires are slower than the global route's estimate: repaired to the limits on it,
+# release_3 reached sign-off with 997 pins over the slew limit and 2 over the capacitance limit at
+# SS. With 20% margins on both the same database had 205 and 1 (route_19).
 set scan_controls [get_ports {scan_en scan_mode}]
 unset_case_analysis $scan_controls
-repair_design -verbose
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 set_case_analysis 0 $scan_controls
 global_route -start_incremental
 detailed_placement
@@ -66,9 +69,12 @@ global_route -congestion_iterations 5 -congestion_report_file $congestion -allow
 estimate_parasitics -global_routing
 timing_summary "global route, setup repaired and routed afresh" $summary
 
+# The fresh route after hold repair takes about 40 ps of hold at FF back (release_3: +10.8 to -33.4
+# ps), and release_3 reached sign-off with -13.2 ps on 22 endpoints at a margin of 15 ps; at 25 ps
+# route_19 reached -2.4 ps on 3.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_case_analysis $scan_controls
-repair_timing -hold -hold_margin 15 -verbose
+repair_timing -hold -hold_margin 25 -verbose
 set_case_analysis 0 $scan_controls
 # The hold buffers are routed with the rest of the block afresh, not incrementally: in release_1 and
 # route_11 the incremental route after hold repair cost 117 and 100 ps of setup WNS, the same

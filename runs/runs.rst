@@ -666,3 +666,12 @@ only indicative.
      - 140 edges
      - 0
      - 17,906 (cells)
+   * - route_19
+     - d2907d2 with the global route stage's repair margins (slew and capacitance 20%, hold 25 ps; committed with this record), from release_3's tree database, 8 and 14 threads
+     - sign-off of slack, electrical and clocks
+     - -211.7 at sign-off (-205.8 at global route)
+     - -30.3
+     - -2.4 at FF
+     - 239 edges
+     - 0 router violations
+     - 36,130 (design area)

@@ -103,6 +103,13 @@ Open (signoff/pending lists each miss with its figure):
   the global route's estimate, and 2 outputs over the capacitance limit
   (release_3).
 - `signoff run --release` fails while these are open (release_3).
+- Since release 1.1, main repairs at global route with 20% slew and
+  capacitance margins and a hold margin of 25 ps. Rerun from release_3's
+  tree database (route_19, sign-off of slack, electrical and clocks only),
+  this leaves 205 slew pins at SS instead of 997, 1 capacitance pin, hold
+  met at TT and -2.4 ps on 3 endpoints at FF, and setup at SS at -211.7 ps
+  on 660 endpoints (-30.3 ns), now led by the window to the luma lanes'
+  first stage. No clean `make signoff` has run on it yet.
 - The timing of one run does not predict the next: route_12 and release_2,
   same RTL and scripts, ended the global route stage at -69.9 and -152.6 ns
   of TNS. The placement stage's database differs in two cell orientations
