@@ -205,6 +205,32 @@ set macro_band [odb::dbBlockage_create $block [$core xMin] [expr {$macro_bottom 
 $macro_band setMaxDensity 40
 set buffer_corner [odb::dbBlockage_create $block [$core xMin] [$core yMin] [expr {$buffer_right + $spread}] [expr {$buffer_top + $spread}]]
 $buffer_corner setMaxDensity 40
+# Partial blockages over the six channels between the SRAMs. Left open, the channels took the luma
+# lanes' later stages, 60 to 140 um above the window that feeds their first stage, and release_3's
+# and route_19's worst paths at SS carry 150 to 250 ps of wire and buffering between the window and
+# the lanes, with 140 to 239 congested edges at the channels' mouths. At 20% the channels keep room
+# for the line store and coefficient logic at the SRAM pins, and the lanes move down beside the
+# window: route_20 ended the global route stage at -112.4 ps and 3 congested edges, against
+# release_3's -201.9 ps and 140 edges from the same tree stage scripts.
+set macro_spans {}
+foreach inst [$block getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend macro_spans [list [$box xMin] [$box xMax]]
+  }
+}
+set channel_blockages {}
+set previous_right {}
+foreach span [lsort -integer -index 0 $macro_spans] {
+  lassign $span left right
+  if {$previous_right ne {} && $left - $previous_right > 5 * $dbu} {
+    set channel [odb::dbBlockage_create $block $previous_right $macro_bottom $left [$core yMax]]
+    $channel setMaxDensity 20
+    lappend channel_blockages $channel
+  }
+  set previous_right $right
+}
+puts "[llength $channel_blockages] channel blockages at 20%"
 
 # global placement; a density of 0.50 spread the logic and raised both the overflow and the TNS.
 # The worst paths at placement start at registers far from their loads (window to classifier,
@@ -221,6 +247,9 @@ if {[info exists ::env(FLOW_CHECK_PLACEMENT)]} {
 # the partial blockages only guide global placement
 odb::dbBlockage_destroy $macro_band
 odb::dbBlockage_destroy $buffer_corner
+foreach channel $channel_blockages {
+  odb::dbBlockage_destroy $channel
+}
 
 # supplies of the taps and the scan flops; the grid's reach is checked once the cells are legal
 global_connect

@@ -675,3 +675,12 @@ only indicative.
      - 239 edges
      - 0 router violations
      - 36,130 (design area)
+   * - route_20
+     - 1dbde7a with 20% partial blockages over the SRAM channels during global placement (committed with this record), from release_3's synthesis, 6 threads
+     - global route
+     - -112.4
+     - -27.4
+     - +6.4 at FF
+     - 3 edges
+     - not routed
+     - 35,978 (design area)
