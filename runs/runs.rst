@@ -684,3 +684,12 @@ only indicative.
      - 3 edges
      - not routed
      - 35,978 (design area)
+   * - route_21
+     - 32decdf (branch iv: input register without a data enable) on the scripts of 7e99e4b, 6 threads
+     - first global route (stopped)
+     - -753.3 (-60.7 after the tree stage)
+     - -1,016.6
+     - -114.2 at FF
+     - 64,590
+     - not routed
+     - 31,460 (synthesized)
