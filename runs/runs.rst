@@ -693,3 +693,12 @@ only indicative.
      - 64,590
      - not routed
      - 31,460 (synthesized)
+   * - release_4
+     - 7e99e4b (release 1.2, RTL of d906573), clean make signoff
+     - sign-off (slack and electrical fail), own checks
+     - -109.1 at sign-off (-112.4 at global route)
+     - -25.1
+     - -3.45 at FF
+     - 3 edges
+     - 0
+     - 35,978 (design area)

@@ -8,24 +8,24 @@ adds the CC-ALF correction, and returns each block on the same link. It is one
 flat block on ASAP7 at 1.0 GHz with 15 SRAM macros, an AHB-Lite slave on a
 400 MHz fabric clock for coefficients and configuration, and full scan.
 
-![routed layout of release 1.1, cells shaded by unit](runs/release_3.png)
+![routed layout of release 1.2, cells shaded by unit](runs/release_4.png)
 
 ## Targets and results
 
-Release 1.1 is commit ca58961 (tag `release-1.1`), on the RTL of d906573,
-which writes the ring's context from the input register. Its figures come
-from one `make signoff` from a clean checkout of that commit (release_3,
-recorded in runs/ with every check that failed). The design is not signed
-off: `make signoff` ends on SIGNOFF FAIL, and `signoff run --release` on the
-same build fails (release_3). Release 1.0 (commit 2d48ded, tag
+Release 1.2 is commit 7e99e4b, on the RTL of d906573. Its figures come from
+one `make signoff` from a clean checkout of that commit (release_4, recorded
+in runs/ with every check that failed). The design is not signed off: the
+sign-off command's slack and electrical checks fail, and `signoff run
+--release` was not run on that build. Release 1.1 (ca58961, tag
+`release-1.1`) is recorded in release_3. Release 1.0 (commit 2d48ded, tag
 `release-1.0`, the frozen RTL of 423a012) is recorded in release_2. Rows
 that name another run give that run's figure, recorded in runs/ with its
 commit.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 ns | routed and extracted: -256.5 ps, TNS -57.7 ns; after SLVT swaps on the routed database -222.8 ps, 640 endpoints, -34.3 ns at sign-off (the classifier's first stage); met at TT (+9.1 ps) and FF (+125.4 ps) | release_3 |
-| hold, every corner | met | met at SS (+13.1 ps); -2.4 ps at TT (5 endpoints) and -13.2 ps at FF (22 endpoints) in `func` and `shift`, all inside the AHB-Lite slave | release_3 |
+| core clock at SS, 0.63 V, 100 C | 1.0 ns | -109.1 ps, 544 endpoints, -25.1 ns at sign-off (`in_valid` to the input register); met at TT and FF | release_4 |
+| hold, every corner | met | met at SS and TT; -3.45 ps at FF on 7 scan paths inside the AHB-Lite slave, in `func` and `shift` | release_4 |
 | throughput | one block per 8 cycles | 8.000 cycles per block in steady state | release_3, bench run `workload` |
 | latency without stalls | at most 28 cycles | 28, and 44 including waits | release_3, bench run `workload` |
 | bench | bit-exact and cycle-exact | 12 of 12 runs pass with the checks of bench_6, and the gate-level runs pass (24 items) | release_3 |
@@ -34,12 +34,12 @@ commit.
 | cells | about 50,000 estimated | 110,622 synthesized, 134,336 routed, taps aside; the plan's size table per unit explains the difference from the estimate | release_3, size_1 |
 | utilization at start | 53% | 53.0% | place_17 |
 | outline | about 2:1, long side west to east, die at most 64,000 um2 | die 355.43 x 179.28 um (63,721 um2), core 352.19 x 176.04 um | release_3 |
-| SLVT share | at most 25% of cells | 16.8% after the swaps; LVT 77.4%, RVT 5.8% (hold delay cells) | release_3 |
+| SLVT share | at most 25% of cells | 16.0% after the swaps; LVT 76.9%, RVT 7.2% (hold delay cells) | release_4 |
 | clock tree (plan's budget) | insertion at most 450 ps, register skew 80 ps, 40 ps between connected registers, SRAM lead 25 to 55 ps at FF | routed and extracted: core_clk insertion 517.4 ps, register skew 85.7 ps; fabric_clk 411.4 and 78.6 ps (met); 58.8 ps setup and 53.7 ps hold skew between connected registers; 12 of 18 SRAM pins within their lead | release_3 (`scripts/clock_report.tcl`) |
 | port budgets in the timing model | input stream 400 ps, output stream 450 ps, AHB-Lite 1.1 ns each way | met at SS, TT and FF: input stream 518.4 ps from the mean clock arrival to the first register at SS against 570 ps | release_3 (`scripts/check_views.py`) |
 | port-register skew | at most 50 ps on core_clk | 39.4 ps at SS on core_clk; 39.0 ps on fabric_clk (125 ps) | release_3 |
 | clock-pin slew | at most 60 ps at TT | 45.1 ps | release_3 |
-| slew and capacitance | Liberty's and the SDC's limits | 997 pins over the slew limit at SS, led by signal nets at 0.709 ns (0.32 ns); 2 over the capacitance limit (25.97 fF against 23.04 fF) | release_3 |
+| slew and capacitance | Liberty's and the SDC's limits | 39 pins over the slew limit at SS, 15 at TT, 13 at FF, led by 0.361 ns (0.32 ns); capacitance met | release_4 |
 | static IR drop | at most 3% per rail | 1.90% on VDD, 1.87% on VSS at 124.5 mW on the workload at TT (SRAM power from the specification's figures, an estimate) | release_3 |
 | routing | signals M1 to M7, power M8 and M9, no violation | 140 edges over capacity after global route, then 0 router violations after 9 detailed-route iterations; the routing check finds nothing | release_3 |
 | DRC and LVS | no class of error beyond a stock block's | pass (86,244 markers in 18 rules that stock blocks break too) | release_3 |
@@ -83,6 +83,17 @@ Closed:
   through all eight chains and four-state check.
 
 Open (signoff/pending lists each miss with its figure):
+- Release 1.2 (release_4): setup at SS -109.1 ps on 544 endpoints (-25.1
+  ns), led by `in_valid`, which selects all 272 input register bits; the
+  same path misses the views check's input budget (577.9 against 570 ps).
+  Hold at FF -3.45 ps on 7 scan paths in the AHB-Lite slave. Slew: 39 pins
+  at SS. The clock tree exceeds the plan's budget on core_clk insertion
+  (505.7 ps), register skew (99.9 ps), setup skew between connected
+  registers (74.1 ps) and 4 of 18 SRAM leads. An input register without
+  that select (branch `iv`, route_21) ended the tree stage 35 ps better,
+  but its global placement arranged the units differently and did not
+  route; the units' positions are not yet held by the floorplan.
+  The entries below give the earlier state.
 - Setup at SS: -222.8 ps, 640 endpoints, -34.3 ns (release_3). The
   classifier's first stage leads (`class_window` to
   `u_classify.stage1_rows`), then the input register and the luma lanes'
