@@ -96,9 +96,16 @@ misses on seven scan paths inside the AHB-Lite slave by at most 3.45 ps.
 Setup at TT and FF, hold at SS and TT, capacitance, DRC (130 of 648
 windows drawn by the command), LVS, IR drop, the power grid, bench,
 coverage, mutants, equivalence, gate-level simulation and crossings pass.
-The sign-off command's last checks (routing, clocks, record and goals) had
-not ended when this record was written, so its verdict is not given here;
-the slack and electrical checks fail, so it cannot be SIGNOFF PASS.
+Routing (0 violations, 0 opens) and the clocks check pass: core_clk
+port-register skew 33.9 ps at SS (50 ps), clock-pin slew 47.6 ps at TT (60
+ps). IR drop is 1.90% on VDD and 1.86% on VSS at 123.1 mW. The command took
+about 47 minutes and ended::
+
+   SIGNOFF FAIL vvc_alf (not signed off): 26 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It also asked to remove the pending rows for hold at TT and for
+capacitance, under which nothing fails; the commit that records this run
+removes them.
 
 Own checks: VIEWS FAIL (1, the input budget above), CLOCK FAIL (7: core_clk
 insertion and register skew, setup skew between connected registers, and

@@ -15,8 +15,8 @@ flat block on ASAP7 at 1.0 GHz with 15 SRAM macros, an AHB-Lite slave on a
 Release 1.2 is commit 7e99e4b, on the RTL of d906573. Its figures come from
 one `make signoff` from a clean checkout of that commit (release_4, recorded
 in runs/ with every check that failed). The design is not signed off: the
-sign-off command's slack and electrical checks fail, and `signoff run
---release` was not run on that build. Release 1.1 (ca58961, tag
+sign-off command ends on SIGNOFF FAIL (slack and electrical), and `signoff
+run --release` was not run on that build. Release 1.1 (ca58961, tag
 `release-1.1`) is recorded in release_3. Release 1.0 (commit 2d48ded, tag
 `release-1.0`, the frozen RTL of 423a012) is recorded in release_2. Rows
 that name another run give that run's figure, recorded in runs/ with its
@@ -40,7 +40,7 @@ commit.
 | port-register skew | at most 50 ps on core_clk | 39.4 ps at SS on core_clk; 39.0 ps on fabric_clk (125 ps) | release_3 |
 | clock-pin slew | at most 60 ps at TT | 45.1 ps | release_3 |
 | slew and capacitance | Liberty's and the SDC's limits | 39 pins over the slew limit at SS, 15 at TT, 13 at FF, led by 0.361 ns (0.32 ns); capacitance met | release_4 |
-| static IR drop | at most 3% per rail | 1.90% on VDD, 1.87% on VSS at 124.5 mW on the workload at TT (SRAM power from the specification's figures, an estimate) | release_3 |
+| static IR drop | at most 3% per rail | 1.90% on VDD, 1.86% on VSS at 123.1 mW on the workload at TT (SRAM power from the specification's figures, an estimate) | release_4 |
 | routing | signals M1 to M7, power M8 and M9, no violation | 140 edges over capacity after global route, then 0 router violations after 9 detailed-route iterations; the routing check finds nothing | release_3 |
 | DRC and LVS | no class of error beyond a stock block's | pass (86,244 markers in 18 rules that stock blocks break too) | release_3 |
 
