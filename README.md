@@ -12,7 +12,7 @@ flat block on ASAP7 at 1.0 GHz with 15 SRAM macros, an AHB-Lite slave on a
 
 ## Targets and results
 
-Release 1.2 is commit 7e99e4b, on the RTL of d906573. Its figures come from
+Release 1.2 is commit 7e99e4b (tag `release-1.2`), on the RTL of d906573. Its figures come from
 one `make signoff` from a clean checkout of that commit (release_4, recorded
 in runs/ with every check that failed). The design is not signed off: the
 sign-off command ends on SIGNOFF FAIL (slack and electrical), and `signoff
