@@ -80,8 +80,8 @@ module alf_ahb_slave (
   assign launch = (state == STATE_WAIT) & core_running & ~request & ~acknowledge & (settle_count == 3'd7);
   assign complete = (state == STATE_SENT || state == STATE_BUSY) & acknowledge;
 
-  // Launch only once the core reset view, two cycles late, covers the address phase. In the cycle
-  // after launch the view still shows the pin from before it, so only the core's answer counts there.
+  // The core reset view falls with the pin. An access that finds it low before the core has answered
+  // ends with an error, because the core drops a request that it had not served before its reset.
   always_ff @(posedge fabric_clk) begin
     if (!ahb_hresetn) begin
       state <= STATE_IDLE;
@@ -123,7 +123,7 @@ module alf_ahb_slave (
               ahb_hreadyout <= 1'b1;
               state <= STATE_IDLE;
             end
-          end else if (state == STATE_BUSY && !core_running) begin
+          end else if (!core_running) begin
             request <= 1'b0;
             ahb_hresp <= 1'b1;
             state <= STATE_ERROR_FIRST;

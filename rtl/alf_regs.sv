@@ -3,6 +3,7 @@ module alf_regs (
   input  logic         core_clk,
   input  logic         core_rst_n_raw,
   input  logic         core_rst_n,
+  input  logic         scan_mode,
   input  logic         ahb_hresetn,
   input  logic         ahb_hsel,
   input  logic [15:0]  ahb_haddr,
@@ -44,12 +45,16 @@ module alf_regs (
   logic         response_error;
   logic [31:0]  response_data;
 
-  // crossings
-  alf_sync u_core_running_sync (
-    .clk (fabric_clk),
-    .d   (core_rst_n_raw),
-    .q   (core_running)
+  // The slave's view of the core reset falls with the pin, so that a pulse between two fabric_clk
+  // edges still reaches it, and rises two fabric_clk edges after the pin.
+  alf_reset_sync u_core_running_sync (
+    .clk       (fabric_clk),
+    .rst_n_in  (core_rst_n_raw),
+    .scan_mode (scan_mode),
+    .rst_n_out (core_running)
   );
+
+  // handshake crossings
 
   alf_sync u_request_sync (
     .clk (core_clk),

@@ -36,6 +36,7 @@ module alf_regs_core (
   localparam logic [3:0] INDEX_VIRTUAL_ROWS = 4'd8;
 
   logic        armed;
+  logic [1:0]  arm_count;
   logic        swap_pending;
   logic        rule_error;
   logic        drop_error;
@@ -62,8 +63,9 @@ module alf_regs_core (
   assign pending = request & ~acknowledge;
   assign serve = pending & armed;
 
-  // A request still high from before a core reset is answered with an error and not carried out,
-  // because the slave may already have ended it with an error response.
+  // After a reset the core serves only once the synchronized request has been low for four cycles.
+  // A request launched before the reset can still be in the synchronizer when the reset ends, and
+  // the slave has ended it with an error, so it is answered with an error and not carried out.
   assign reject = pending & ~armed;
 
   // A coefficient word for a bank that is still read, or is about to be, gets an error response
@@ -77,12 +79,20 @@ module alf_regs_core (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed <= 1'b0;
+      arm_count <= 2'd0;
       acknowledge <= 1'b0;
-    end else begin
-      if (!request) begin
+    end else if (!request) begin
+      acknowledge <= 1'b0;
+      if (arm_count == 2'd3) begin
         armed <= 1'b1;
-        acknowledge <= 1'b0;
-      end else if (serve || reject) begin
+      end else begin
+        arm_count <= arm_count + 2'd1;
+      end
+    end else begin
+      if (!armed) begin
+        arm_count <= 2'd0;
+      end
+      if (serve || reject) begin
         acknowledge <= 1'b1;
       end
     end

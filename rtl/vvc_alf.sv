@@ -68,6 +68,7 @@ module vvc_alf
     .core_clk            (core_clk),
     .core_rst_n_raw      (core_rst_n),
     .core_rst_n          (rst_n),
+    .scan_mode           (scan_mode),
     .ahb_hresetn         (ahb_hresetn),
     .ahb_hsel            (ahb_hsel),
     .ahb_haddr           (ahb_haddr),
@@ -357,8 +358,9 @@ module vvc_alf
     end
   end
 
+  // out_data holds through a core reset
   always_ff @(posedge core_clk) begin
-    if (result_last) begin
+    if (result_last && rst_n) begin
       out_data <= {result_side, chroma_result, held_cr, held_cb, luma_result, held_luma};
     end
   end
