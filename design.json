@@ -49,7 +49,7 @@
       "+test=ctu128",
       "+test=wide",
       "+test=swap",
-      "+test=slot_rules",
+      "+test=slot_rules,overload",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=both_resets",

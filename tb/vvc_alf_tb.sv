@@ -38,6 +38,10 @@ module vvc_alf_tb;
   localparam logic [31:0] ID_VALUE = 32'h414C4601;
   localparam logic [31:0] CORE_RESET = 32'h4;
 
+  // engine starts and blocks (2 * column + row) of the first overload picture
+  localparam int OVERLOAD_STARTS [7] = '{3, 11, 19, 27, 35, 43, 51};
+  localparam int OVERLOAD_BLOCKS [7] = '{0, 1, 2, 3, 8, 16, 24};
+
   localparam logic [1:0] IDLE = 2'b00;
   localparam logic [1:0] BUSY = 2'b01;
   localparam logic [1:0] NONSEQ = 2'b10;
@@ -2775,6 +2779,72 @@ module vvc_alf_tb;
       reg_expect(ERROR_COUNT_REG, 32'h0, '1, "counters: cleared: ");
     endtask
 
+    // engine schedule under overload
+
+    // every block of the clean picture that follows an overloaded one
+    function void check_second_picture(string what);
+      int outputs;
+      outputs = 0;
+      for (int k = 0; k < model_count; k++)
+        if (model_source[k] >= picture_first_beat[1])
+          outputs++;
+      if (outputs != source_count - picture_first_beat[1] || outputs != int'(info_required("picture1_outputs")))
+        fail($sformatf("%s: the schedule keeps %0d of the %0d blocks of the second picture", what, outputs,
+                       source_count - picture_first_beat[1]));
+    endfunction
+
+    task run_overload();
+      int started;
+      int outputs;
+      int at_limit;
+      int column;
+      int row;
+
+      reset_all();
+      play_case("overload");
+      check_second_picture("overload");
+
+      // the case's schedule against the one worked out by hand for its first picture
+      set_geometry(picture_size_of[0], ctu_code_of[0]);
+      started = 0;
+      for (int k = 0; k < model_count; k++)
+        if (model_source[k] < picture_first_beat[1]) begin
+          beat_place(model_source[k], column, row);
+          if (started >= 7 || model_edge[k] != OVERLOAD_STARTS[started] + ENGINE_DEPTH ||
+              model_source[k] != OVERLOAD_BLOCKS[started])
+            fail($sformatf("overload: the schedule starts column %0d row %0d at edge %0d, not as worked out by hand",
+                           column, row / 4, model_edge[k] - ENGINE_DEPTH));
+          started++;
+        end
+      if (started != 7 || model_drops != 21)
+        fail($sformatf("overload: the schedule keeps %0d blocks of the first picture and drops %0d, expected 7 and 21",
+                       started, model_drops));
+      outputs = 0;
+      for (int j = 0; j < observed_count && j < MAX_BEATS; j++)
+        if (observed_edge[j] - play_origin < source_edge[picture_first_beat[1]])
+          outputs++;
+      if (outputs != 7)
+        fail($sformatf("overload: %0d output beats of the first picture, expected 7", outputs));
+      note($sformatf("overload: first picture, %0d output beats and %0d drops", outputs, model_drops));
+
+      reg_write(STATUS_REG, 32'h3, "overload: ");
+      reg_expect(STATUS_REG, 32'h0, '1, "overload: cleared: ");
+      reg_expect(ERROR_COUNT_REG, 32'h0, '1, "overload: cleared: ");
+
+      // a longer picture, whose blocks wait up to exactly 24 cycles or are dropped
+      play_case("overload_long");
+      check_second_picture("overload_long");
+      at_limit = 0;
+      for (int k = 0; k < model_count; k++)
+        if (model_edge[k] - ENGINE_DEPTH - model_complete[k] == MAX_WAIT)
+          at_limit++;
+      if (at_limit == 0 || at_limit != int'(info_required("waits_at_limit")))
+        fail($sformatf("overload_long: %0d blocks wait exactly %0d cycles, info.txt gives %0d", at_limit, MAX_WAIT,
+                       int'(info_required("waits_at_limit"))));
+      note($sformatf("overload_long: %0d drops, %0d blocks started after a wait of exactly %0d", model_drops, at_limit,
+                     MAX_WAIT));
+    endtask
+
   endclass
 
   bench_runner bench = new;
@@ -2989,29 +3059,40 @@ module vvc_alf_tb;
                    (!core_rst_n && $past(!core_rst_n)) |-> !out_valid)
     else bench.fail("out_valid high during core reset");
 
+  // a run can name several tests, separated by commas, which play one after the other
   initial begin : main
+    string tests;
     string test;
-    if (!$value$plusargs("test=%s", test))
+    int first;
+    if (!$value$plusargs("test=%s", tests))
       bench.abort("no +test given");
-    bench.note($sformatf("test %s, core clock %.3f ns", test, core_period));
-    case (test)
-      "workload": bench.run_workload();
-      "ctu32": bench.run_ctu32();
-      "ctu64": begin
-        bench.reset_all();
-        bench.play_case(test);
-      end
-      "wide": bench.run_wide();
-      "ctu128": bench.run_ctu128();
-      "swap": bench.run_swap();
-      "slot_rules": bench.run_slot_rules();
-      "core_reset": bench.run_core_reset();
-      "fabric_reset": bench.run_fabric_reset();
-      "ahb_errors": bench.run_ahb_errors();
-      "both_resets": bench.run_both_resets();
-      "counters": bench.run_counters();
-      default: bench.abort($sformatf("unknown test %s", test));
-    endcase
+    first = 0;
+    for (int i = 0; i <= tests.len(); i++) begin
+      if (i < tests.len() && tests[i] != ",")
+        continue;
+      test = tests.substr(first, i - 1);
+      first = i + 1;
+      bench.note($sformatf("test %s, core clock %.3f ns", test, core_period));
+      case (test)
+        "workload": bench.run_workload();
+        "ctu32": bench.run_ctu32();
+        "ctu64": begin
+          bench.reset_all();
+          bench.play_case(test);
+        end
+        "wide": bench.run_wide();
+        "ctu128": bench.run_ctu128();
+        "swap": bench.run_swap();
+        "slot_rules": bench.run_slot_rules();
+        "core_reset": bench.run_core_reset();
+        "fabric_reset": bench.run_fabric_reset();
+        "ahb_errors": bench.run_ahb_errors();
+        "both_resets": bench.run_both_resets();
+        "counters": bench.run_counters();
+        "overload": bench.run_overload();
+        default: bench.abort($sformatf("unknown test %s", test));
+      endcase
+    end
     bench.finish_run();
   end
 

@@ -516,6 +516,66 @@ def case_clear_run(rng):
     return single_picture_case("clear_run", rng, picture)
 
 
+def filters_on_side(rng, columns):
+    """one CTB row of sides with every filter on"""
+    return np.array([[model.make_side(luma_enable=1, cb_enable=1, cr_enable=1,
+                                      luma_set=int(rng.integers(0, 23)), cb_alt=int(rng.integers(0, 8)),
+                                      cr_alt=int(rng.integers(0, 8)), cc_cb_filter=int(rng.integers(1, 5)),
+                                      cc_cr_filter=int(rng.integers(1, 5)), reserved=int(rng.integers(0, 32)))
+                      for _ in range(columns)]])
+
+
+def case_overload(rng):
+    # A 56x8 picture with its 28 beats one cycle apart, then a clean one. The engine keeps column 0 and
+    # column 1, both rows, then row 0 of columns 4, 8 and 12, the last of them after a wait of exactly 24.
+    first = make_picture(rng, 56, 8, 32, side=filters_on_side(rng, 2))
+    second = make_picture(rng, 56, 8, 32, side=filters_on_side(rng, 2))
+    words = random_bank(rng)
+    store = model.CoefficientStore(words)
+    first_edges = list(range(28))
+    second_edges = stream.clean_edges(56, 8, 32, first_edges[-1] + PICTURE_GAP)
+    items = [stream.StreamPicture(first, store, first_edges),
+             stream.StreamPicture(second, store, second_edges)]
+    result = stream.run_stream(items)
+    started = [(block.col, block.y, block.start_edge) for block in result.started() if block.picture_number == 0]
+    wanted = [(0, 0, 3), (0, 4, 11), (1, 0, 19), (1, 4, 27), (4, 0, 35), (8, 0, 43), (12, 0, 51)]
+    if started != wanted or result.drops != 21 or len(result.rule_breaks) != 27:
+        raise RuntimeError("the first picture of overload does not keep the seven blocks of its schedule")
+    if any(block.dropped for block in result.blocks if block.picture_number == 1):
+        raise RuntimeError("the second picture of overload must keep every block")
+    regs = configuration_writes(first) + coefficient_writes(words) + START_WRITES
+    notes = ["picture0_starts " + " ".join(str(edge) for _, _, edge in wanted),
+             f"picture1_outputs {sum(1 for block in result.blocks if block.picture_number == 1)}"]
+    return write_case("overload", items, result, regs, notes=notes)
+
+
+def case_overload_long(rng):
+    # a 64x64 picture with beats 2 to 9 cycles apart, so that many blocks wait exactly 24 and many are dropped
+    width, height, ctu = 64, 64, 32
+    first = make_picture(rng, width, height, ctu)
+    second = make_picture(rng, width, height, ctu)
+    words = random_bank(rng)
+    store = model.CoefficientStore(words)
+    count = len(stream.beat_positions(width, height, ctu))
+    first_edges = [0]
+    for _ in range(count - 1):
+        first_edges.append(first_edges[-1] + int(rng.integers(2, 10)))
+    second_edges = stream.clean_edges(width, height, ctu, first_edges[-1] + PICTURE_GAP)
+    items = [stream.StreamPicture(first, store, first_edges),
+             stream.StreamPicture(second, store, second_edges)]
+    result = stream.run_stream(items)
+    waits = [block.start_edge - block.complete_edge for block in result.started()]
+    at_limit = waits.count(stream.MAX_WAIT)
+    if not result.drops or at_limit == 0 or max(waits) > stream.MAX_WAIT:
+        raise RuntimeError("overload_long must drop blocks and start some after a wait of exactly 24")
+    if any(block.dropped for block in result.blocks if block.picture_number == 1):
+        raise RuntimeError("the second picture of overload_long must keep every block")
+    regs = configuration_writes(first) + coefficient_writes(words) + START_WRITES
+    notes = [f"waits_at_limit {at_limit}",
+             f"picture1_outputs {sum(1 for block in result.blocks if block.picture_number == 1)}"]
+    return write_case("overload_long", items, result, regs, notes=notes)
+
+
 CASES = {
     "workload": (case_workload, 101),
     "ctu32": (case_ctu32, 102),
@@ -528,6 +588,8 @@ CASES = {
     "reset_after": (case_reset_after, 109),
     "extra_gaps": (case_extra_gaps, 110),
     "clear_run": (case_clear_run, 111),
+    "overload": (case_overload, 112),
+    "overload_long": (case_overload_long, 113),
 }
 
 
