@@ -235,6 +235,10 @@ module vvc_alf_tb;
   int traffic_count = 0;
   int traffic_refused = 0;
   int traffic_served = 0;
+  int accesses_refused = 0;
+  int polls_refused = 0;
+  int earliest_served = 1000;
+  int latest_served = 0;
 
   // picture start placed in the first core cycle after the response of a RUN write
   int run_watch_id = -1;
@@ -2845,6 +2849,162 @@ module vvc_alf_tb;
                      MAX_WAIT));
     endtask
 
+    // core reset during an access
+
+    function longint fabric_edge_after(realtime moment);
+      longint index;
+      index = longint'($floor((moment - FABRIC_PHASE) / FABRIC_PERIOD)) + 1;
+      while (index > 1 && fabric_edge_time(index - 1) > moment)
+        index--;
+      while (fabric_edge_time(index) <= moment)
+        index++;
+      return index;
+    endfunction
+
+    // the conversion rounds to the nearest edge
+    function longint fabric_edge_at(realtime moment);
+      return longint'((moment - FABRIC_PHASE) / FABRIC_PERIOD) + 1;
+    endfunction
+
+    // a fabric edge at least two ahead with more than half a core cycle to the next core edge, so that a
+    // reset falling 0.3 ns after it comes before that core edge
+    function longint late_fabric_edge();
+      longint index;
+      index = fabric_edge + 2;
+      while (core_edge_time(first_core_edge_after(fabric_edge_time(index))) - fabric_edge_time(index) < core_period / 2.0)
+        index++;
+      return index;
+    endfunction
+
+    function void expect_refused(int id, string what);
+      int slot;
+      slot = tslot(id);
+      if (transfer_lost[slot])
+        fail($sformatf("%s%s got no response", what, transfer_name(id)));
+      else if (!transfer_error[slot])
+        fail($sformatf("%s%s ended with OKAY%s", what, transfer_name(id),
+                       transfer_write[slot] ? "" : $sformatf(" and returned %h", transfer_rdata[slot])));
+      else
+        accesses_refused++;
+    endfunction
+
+    // STATUS polled until it answers OKAY, which it must from an address phase at F+2
+    task poll_after_reset(longint first_edge, string what);
+      longint index;
+      int id;
+      int slot;
+      int polls;
+      bit served;
+      served = 1'b0;
+      for (polls = 0; polls < 40 && !served; polls++) begin
+        id = ahb_issue(STATUS_REG, 1'b0, '0);
+        ahb_wait(id);
+        slot = tslot(id);
+        index = fabric_edge_at(transfer_accept_time[slot]) - first_edge;
+        if (index < 2 && !transfer_error[slot])
+          fail($sformatf("%sa STATUS read with its address phase at F%s%0d was not refused", what,
+                         index < 0 ? "-" : "+", index < 0 ? -index : index));
+        if (index >= 2 && (transfer_lost[slot] || transfer_error[slot]))
+          fail($sformatf("%sa STATUS read with its address phase at F+%0d was refused", what, index));
+        if (transfer_error[slot])
+          polls_refused++;
+        if (!transfer_lost[slot] && !transfer_error[slot]) begin
+          if (index < earliest_served)
+            earliest_served = int'(index);
+          if (index > latest_served)
+            latest_served = int'(index);
+          check_okay(id, what);
+          if (transfer_rdata[slot] !== CORE_RESET)
+            fail($sformatf("%sSTATUS reads %h after the reset, expected %h", what, transfer_rdata[slot], CORE_RESET));
+          served = 1'b1;
+        end
+      end
+      if (!served)
+        fail($sformatf("%sSTATUS still refused after %0d polls", what, polls));
+      reg_expect(VIRTUAL_COLUMNS_REG, 32'h0, '1, what);
+    endtask
+
+    // An access to VIRTUAL_COLUMNS has its address phase at fabric edge A, and core_rst_n falls 0.3 ns later,
+    // before the next core edge, and rises low_time after that.
+    task access_across_reset(bit write, real low_time, string what);
+      longint access_edge;
+      longint first_edge;
+      int id;
+
+      ahb_wait_idle();
+      if (!write)
+        reg_write(VIRTUAL_COLUMNS_REG, 32'h155, what);
+      access_edge = late_fabric_edge();
+      wait_fabric_edge(access_edge - 1);
+      id = ahb_issue(VIRTUAL_COLUMNS_REG, write, 32'h155);
+      wait_fabric_edge(access_edge);
+      if (!same_moment(transfer_accept_time[tslot(id)], fabric_edge_time(access_edge)))
+        abort("bench: the access missed its address phase at A");
+      #(0.3);
+      drive_core_reset(1'b0);
+      #(low_time);
+      drive_core_reset(1'b1);
+      first_edge = fabric_edge_after($realtime);
+      ahb_wait(id);
+      expect_refused(id, what);
+      poll_after_reset(first_edge, what);
+    endtask
+
+    // A pulse between fabric edges A and F = A+1. Accesses at F and F+1 that need the core are refused, and one
+    // at F+2 or later is served.
+    task pulse_before_access(bit identifier_first, string what);
+      longint pulse_edge;
+      int id_identifier;
+      int id_write;
+      int id_read;
+
+      ahb_wait_idle();
+      pulse_edge = late_fabric_edge();
+      wait_fabric_edge(pulse_edge);
+      if (identifier_first)
+        id_identifier = ahb_issue(ID_REG, 1'b0, '0);
+      id_write = ahb_issue(VIRTUAL_COLUMNS_REG, 1'b1, 32'h2AA);
+      id_read = ahb_issue(VIRTUAL_COLUMNS_REG, 1'b0, '0);
+      #(0.3);
+      drive_core_reset(1'b0);
+      #(1.2);
+      drive_core_reset(1'b1);
+      if (fabric_edge_after($realtime) != pulse_edge + 1)
+        abort("bench: the core reset pulse did not fall between two fabric edges");
+      ahb_wait(id_read);
+      if (!same_moment(transfer_accept_time[tslot(id_write)], fabric_edge_time(pulse_edge + (identifier_first ? 2 : 1))))
+        abort("bench: the write missed its address phase after the pulse");
+      if (identifier_first) begin
+        check_okay(id_identifier, what);
+        if (transfer_rdata[tslot(id_identifier)] !== ID_VALUE)
+          fail($sformatf("%sID reads %h", what, transfer_rdata[tslot(id_identifier)]));
+      end
+      expect_refused(id_write, what);
+      if (fabric_edge_at(transfer_accept_time[tslot(id_read)]) < pulse_edge + 3)
+        abort("bench: the read came before F+2");
+      check_okay(id_read, what);
+      if (transfer_rdata[tslot(id_read)] !== 32'h0)
+        fail($sformatf("%sVIRTUAL_COLUMNS reads %h after a refused write", what, transfer_rdata[tslot(id_read)]));
+      reg_expect(STATUS_REG, CORE_RESET, '1, what);
+    endtask
+
+    task run_core_reset_access();
+      real low_times [9] = '{2.7, 3.0, 3.4, 3.7, 4.1, 4.5, 5.0, 5.5, 6.0};
+      reset_all();
+      arm_watchdog(100000.0);
+      foreach (low_times[i]) begin
+        access_across_reset(1'b1, low_times[i], $sformatf("core_reset_access: write, reset low %.1f ns: ", low_times[i]));
+        access_across_reset(1'b0, low_times[i], $sformatf("core_reset_access: read, reset low %.1f ns: ", low_times[i]));
+      end
+      access_across_reset(1'b1, 1.2, "core_reset_access: write, pulse between fabric edges: ");
+      access_across_reset(1'b0, 1.2, "core_reset_access: read, pulse between fabric edges: ");
+      pulse_before_access(1'b0, "core_reset_access: pulse, write at F: ");
+      pulse_before_access(1'b1, "core_reset_access: pulse, write at F+1: ");
+      reg_expect(ID_REG, ID_VALUE);
+      note($sformatf("core_reset_access: %0d accesses refused across core resets of 1.2 to 6.0 ns, %0d STATUS polls refused, the first served at F+%0d to F+%0d",
+                     accesses_refused, polls_refused, earliest_served, latest_served));
+    endtask
+
   endclass
 
   bench_runner bench = new;
@@ -3090,6 +3250,7 @@ module vvc_alf_tb;
         "both_resets": bench.run_both_resets();
         "counters": bench.run_counters();
         "overload": bench.run_overload();
+        "core_reset_access": bench.run_core_reset_access();
         default: bench.abort($sformatf("unknown test %s", test));
       endcase
     end
