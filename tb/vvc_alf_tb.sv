@@ -2849,6 +2849,68 @@ module vvc_alf_tb;
                      MAX_WAIT));
     endtask
 
+    // out_data through a core reset that meets an output register load
+
+    // The reset falls lead ns into the cycle before edge E1, at which the output register would take the next
+    // block's beat, due at E1+1. The rest of the picture is ignored, as RUN is cleared.
+    task output_across_reset(real lead, string what);
+      longint origin;
+      longint load_edge;
+      logic [271:0] last_beat;
+      int next;
+      int held;
+      bit changed;
+
+      start_stream(origin);
+      push_source(origin);
+      push_case_outputs(origin);
+      next = expect_count / 2;
+      load_edge = origin + longint'(expect_lines[next + 1][303:272]) - 1;
+      wait_core_edge(load_edge - 1);
+      #(core_period * lead);
+      drive_core_reset(1'b0);
+      expect_cut(load_edge);
+      active_bank = 0;
+      if (observed_count != next)
+        abort($sformatf("bench: %0d outputs left before the reset, expected %0d", observed_count, next));
+      last_beat = observed_data[observed_count - 1];
+
+      held = 0;
+      changed = 1'b0;
+      while (core_edge < load_edge + 40) begin
+        @(negedge core_clk);
+        if (core_edge + 1 > load_edge && !changed) begin
+          if (out_valid !== 1'b0 || out_data !== last_beat) begin
+            fail($sformatf("%sat edge %0d (E1+%0d), out_valid is %b and out_data %s the beat that left last",
+                           what, core_edge + 1 - origin, core_edge + 1 - load_edge, out_valid,
+                           out_data === last_beat ? "still holds" : "no longer holds"));
+            changed = 1'b1;
+          end
+          held++;
+        end
+      end
+      drive_core_reset(1'b1);
+      wait_outputs(64);
+      if (!changed && out_data !== last_beat)
+        fail({what, "out_data changed after the core reset, with RUN cleared"});
+      note($sformatf("%sreset %.1f ns into the cycle before edge %0d, %0d of %0d outputs left, out_data checked at %0d edges",
+                     what, lead, load_edge - origin, observed_count, expect_count, held));
+    endtask
+
+    task run_output_hold();
+      reset_all();
+      load_case("reset_after");
+      source_from_case();
+      configuration_from_case();
+      check_case_against_model();
+      arm_watchdog(case_span(100000.0));
+      program_case(1'b0, 1'b1, 1'b1, 1'b1);
+      output_across_reset(0.3, "output_hold: ");
+      restore_and_run("output_hold: restored: ", 1'b0);
+      output_across_reset(0.8, "output_hold: ");
+      restore_and_run("output_hold: restored: ", 1'b0);
+    endtask
+
     // core reset during an access
 
     function longint fabric_edge_after(realtime moment);
@@ -3250,6 +3312,7 @@ module vvc_alf_tb;
         "both_resets": bench.run_both_resets();
         "counters": bench.run_counters();
         "overload": bench.run_overload();
+        "output_hold": bench.run_output_hold();
         "core_reset_access": bench.run_core_reset_access();
         default: bench.abort($sformatf("unknown test %s", test));
       endcase
