@@ -254,7 +254,14 @@ Clocks
 
 ``core_clk`` runs at 1.0 GHz and ``fabric_clk`` at 400 MHz, asynchronous to
 each other. Every crossing between them is inside the block, so the parent
-needs no relation between the two clocks. Each clock has its own tree inside
+needs no phase relation between the two clocks. The reset rules and the
+handshake of the interface specification hold while the ``core_clk`` period
+is at most 1.25 times the ``fabric_clk`` period (0.4 times at the rated
+clocks). The slave's eight fabric cycles of settle after a reset must cover
+the acknowledge of an abandoned request, and the core's four cycles of
+request low after its own reset must end before the first request that the
+slave launches after ``F+2``. Both allow each synchronizer stage one extra
+cycle to resolve. The throughput figures need the rated ``core_clk``. Each clock has its own tree inside
 the block, and the timing models carry its insertion delay in their arcs.
 On the routed database of release_3 the slow-corner insertion is 517.4 ps
 on ``core_clk`` and 411.4 ps on ``fabric_clk`` (``scripts/clock_report.tcl``),
@@ -317,8 +324,8 @@ At power-up the following order applies:
    only reads of ``ID`` and writes of coefficient lanes 0 to 2 are served.
 3. ``core_rst_n`` is released, before or after ``ahb_hresetn``. An access
    that needs the core gets ERROR until the second ``fabric_clk`` edge after
-   the first one that sees ``core_rst_n`` high, so software can poll
-   ``STATUS`` until it reads OKAY.
+   the first one that follows the rise of ``core_rst_n``, so software can
+   poll ``STATUS`` until it reads OKAY.
 4. Software writes ``PICTURE_SIZE``, ``CTU_SIZE``, ``VIRTUAL_COLUMNS`` and
    ``VIRTUAL_ROWS``, loads coefficient bank 1, requests the swap, sets
    ``CONTROL.RUN`` and clears ``STATUS.CORE_RESET``.

@@ -206,7 +206,8 @@ Input and output beats share one layout. Sample values are unsigned 10-bit.
      - reserved
      - Passed to the output unchanged
 
-Every beat of a CTB carries the same side information, and each block is
+Every beat of a CTB carries the same side information, apart from
+``picture_start``, and each block is
 filtered with the side information of its own beat. An output beat carries its
 block's side information unchanged, including ``picture_start`` and the
 reserved bits. A block whose component is not filtered (enable low, luma set
@@ -230,8 +231,9 @@ which ``in_valid`` is high, unless it is ignored as described below. Beats
 must be at least 8 cycles apart, and two further slot rules apply:
 
 * Rule 1. In the bottom CTU row of a picture, the first beat after the last
-  beat of a tile column comes at least 16 cycles after that beat. This is one
-  empty slot after each tile column.
+  beat of each of its tile columns comes at least 16 cycles after that beat.
+  This is one empty slot after each tile column. The first beat of the bottom
+  CTU row needs only the 8-cycle spacing.
 * Rule 2. In the last tile column of every CTU row, each beat after the
   column's first comes at least 16 cycles after the beat before it.
 
@@ -240,6 +242,9 @@ The rules apply within a picture, so a picture-start beat is held to the
 spacing) is still taken and keeps its position in the picture. It sets
 ``STATUS.RULE_ERROR`` and counts once in ``ERROR_COUNT.RULE_BREAKS``, however
 many rules it breaks.
+
+A picture has exactly the beats that its size and CTU size give. Beats after
+its last beat and before the next picture start are not allowed.
 
 A beat with ``picture_start`` set is the top-left block of a new picture. It
 restarts the position counters, and the configuration registers
@@ -346,10 +351,14 @@ Resets
 ------
 
 ``core_rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer. A core reset alone:
+synchronizer. A ``core_rst_n`` pulse of any width resets the core, provided
+that it meets the minimum pulse width that the cell library gives the
+synchronizer flops' reset pin (30 ps at the slow corner with a sharp edge,
+40 ps at a 40 ps transition). A core reset alone:
 
-* drops every block in flight, and ``out_valid`` is low from the first edge
-  of the reset until the first output of a new picture
+* drops every block in flight. A beat due at the first ``core_clk`` edge of
+  the reset still leaves, and ``out_valid`` is low from the next edge until
+  the first output of a new picture
 * keeps ``out_data`` unchanged
 * clears ``CONTROL.RUN``, so that every beat is ignored until software sets
   ``RUN`` again
@@ -381,11 +390,11 @@ alone:
   the whole access or make none of it. A partly written word never reaches
   a bank or register.
 
-The slave sees the core's reset through a two-stage synchronizer on
-``fabric_clk``. Let ``F`` be the first ``fabric_clk`` rising edge at which
-``core_rst_n`` is high. An address phase at ``F+2`` or later is served as
-usual, and one at ``F`` or ``F+1``, or while ``core_rst_n`` is low, gets ERROR
-if it needs the core. An access that is waiting for the core when
+The slave's view of the core reset falls with ``core_rst_n`` and rises
+through a two-stage synchronizer on ``fabric_clk``. Let ``F`` be the first
+``fabric_clk`` rising edge after ``core_rst_n`` rises. An address phase at
+``F+2`` or later is served as usual, and one at ``F`` or ``F+1``, or while
+``core_rst_n`` is low, gets ERROR if it needs the core. An access that is waiting for the core when
 ``core_rst_n`` falls ends with ERROR, unless the core has already served it
 (section Simultaneous requests). Reads of ``ID`` and writes of coefficient
 lanes 0 to 2 need no core, so they are served during a core reset.
@@ -403,15 +412,16 @@ Accesses must be 32 bits wide and word aligned.
    * - Access
      - Response
    * - ``ahb_hsize`` other than 2 (word)
-     - ERROR
+     - ERROR, no wait state
    * - ``ahb_haddr[1:0]`` not zero
-     - ERROR
+     - ERROR, no wait state
    * - Address not in the register map
-     - ERROR
+     - ERROR, no wait state
    * - Write to a read-only register, read of the coefficient window
-     - ERROR
+     - ERROR, no wait state
    * - Access that needs the core while it is in reset
-     - ERROR
+     - ERROR, with no wait state when the address phase finds the core in
+       reset, and after wait states when the reset falls during the access
    * - Write of coefficient lane 3 while ``BANK[1]`` or ``BANK[2]`` is set
      - ERROR after wait states, nothing written
    * - Read of ``ID``, write of a coefficient lane 0 to 2
@@ -428,7 +438,10 @@ acknowledge handshake. One access is in flight at a time, and a later
 access waits in its data phase until the earlier one is done. The number of
 wait states is not fixed. The first access that needs the core after either
 reset waits longer, until the acknowledge of an abandoned request has been
-seen low for eight fabric cycles.
+seen low for eight fabric cycles. At the rated clocks, an access that crosses
+into the core gets at most 9 wait states, and the first one after either
+reset at most 16. Both bounds allow each synchronizer stage one extra cycle
+to resolve. Without that they are 7 and 14.
 
 Register map
 ------------
@@ -558,7 +571,10 @@ the write (section Simultaneous requests).
      - RO
      - 0
      - The inactive bank is still read by blocks of an earlier picture that
-       wait for the engine or have not yet read their coefficient words
+       wait for the engine or have not yet read their coefficient words. It
+       clears at edge ``s+10`` of the last block of an earlier picture that
+       reads the bank. A dropped block never holds it longer, and a swap
+       that leaves no such block does not set it.
    * - ``BANK``
      - 3
      - ``WRITABLE``
@@ -571,14 +587,15 @@ the write (section Simultaneous requests).
      - ``RULE_ERROR``
      - W1C
      - 0
-     - Set by a beat that breaks a slot rule. Clearing it also clears
-       ``RULE_BREAKS``.
+     - Set by a beat that breaks a slot rule, at the edge after the one that
+       takes the beat. Clearing it also clears ``RULE_BREAKS``.
    * - ``STATUS``
      - 1
      - ``DROP_ERROR``
      - W1C
      - 0
-     - Set by a dropped block. Clearing it also clears ``DROPS``.
+     - Set by a dropped block ``k``, at edge ``e(k)+2``. Clearing it also
+       clears ``DROPS``.
    * - ``STATUS``
      - 2
      - ``CORE_RESET``
@@ -590,14 +607,16 @@ the write (section Simultaneous requests).
      - ``RULE_BREAKS``
      - RO
      - 0
-     - Beats that broke a slot rule, once per beat, saturating at 65535
+     - Beats that broke a slot rule, once per beat, saturating at 65535.
+       Counts at the same edge as ``RULE_ERROR`` is set.
    * - ``ERROR_COUNT``
      - 31:16
      - ``DROPS``
      - RO
      - 0
      - Dropped blocks, each counted once, also when several are dropped at one
-       edge, saturating at 65535
+       edge, saturating at 65535. Counts at the same edge as ``DROP_ERROR`` is
+       set.
    * - ``CONTROL``
      - 0
      - ``RUN``
@@ -716,8 +735,8 @@ or bank.
        error event, a count, a swap)
      - The read returns the value before that edge. The change shows in the
        next read.
-   * - A write of 1 to ``RULE_ERROR`` or ``DROP_ERROR`` served at the edge of
-       a rule break or a drop
+   * - A write of 1 to ``RULE_ERROR`` or ``DROP_ERROR`` served at the edge at
+       which a rule break or a drop reaches ``STATUS`` (section Register map)
      - The bit stays set, and the count becomes the number of events at that
        edge
    * - A rule break or a drop while its count is 65535
@@ -753,11 +772,12 @@ or bank.
        nothing. The read and write ports of a bank therefore never meet.
    * - A core reset after the core has served an access
      - The access is carried out, and register writes are then undone by the
-       reset. The response is OKAY, or ERROR when the core served the access
-       less than one ``fabric_clk`` period before the first ``core_clk`` edge
-       after ``core_rst_n`` falls, because the acknowledge can then end
-       before the slave samples it. A lane-3 write that ends with ERROR in
-       this way may have written its word, and the bank keeps it.
+       reset. The response is OKAY when the core served the access at least
+       four ``fabric_clk`` periods before ``core_rst_n`` falls, ERROR when it
+       served it less than one period before, and either in between, because
+       the acknowledge must pass the slave's synchronizer before the slave
+       sees the reset. A lane-3 write that ends with ERROR in this way may
+       have written its word, and the bank keeps it.
 
 Two bus accesses never meet, because the slave takes one access at a time.
 
@@ -767,5 +787,6 @@ Measured figures
 The sustained workload run of the testbench reports the mean interval between
 output beats in steady state (at most 8 cycles), the largest stall-free
 latency (at most 28 cycles) and the largest latency including waits. Steady
-state is the output of tile columns 1 to ``J-2`` in CTU rows other than the
-first and the bottom one, where the slot rules add no gaps.
+state is the output of the blocks whose windows complete on beats of tile
+columns 1 to ``J-2``, in CTU rows other than the first and the bottom one,
+where the slot rules add no gaps.

@@ -592,7 +592,9 @@ crossings exist, all in ``alf_regs`` and its synchronizers:
      - Held stable from launch to acknowledge, captured under the synchronized
        request or acknowledge
    * - ``core_rst_n`` into the fabric domain
-     - Two-flop synchronizer, so that the slave sees the core in reset
+     - Reset synchronizer on ``fabric_clk``, cleared by ``core_rst_n`` so
+       that the slave sees a core reset of any width at once, and released
+       through two stages
 
 ``core_rst_n`` is asserted asynchronously and released by a two-flop reset
 synchronizer, so the core logic leaves reset two edges after the release and
@@ -916,7 +918,7 @@ The block is then routed afresh before hold repair, because the incremental
 routes that follow each repair detour round the congestion (route_8), and
 again after it, where an incremental route cost 100 to 117 ps of setup
 (release_1, route_11, against none in route_12). Hold is repaired with 20 ps at the tree stage and
-15 ps at global route.
+25 ps at global route.
 
 The repair on the routed design first swaps flavours, which keeps every wire.
 What is left goes to a metal ECO: electrical repair, hold, then setup, on the

@@ -60,7 +60,7 @@ reason = "scan flip-flops and chains are added in placement; scan_out is tied lo
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through a two-stage reset synchronizer on core_clk; the slave sees it through a two-stage synchronizer on fabric_clk"
+reason = "the core reset is asserted asynchronously and released through a two-stage reset synchronizer on core_clk; the slave sees it through a reset synchronizer on fabric_clk, cleared asynchronously and released through two stages"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -24,8 +24,8 @@ commit.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 ns | -109.1 ps, 544 endpoints, -25.1 ns at sign-off (`in_valid` to the input register); met at TT and FF | release_4 |
-| hold, every corner | met | met at SS and TT; -3.45 ps at FF on 7 scan paths inside the AHB-Lite slave, in `func` and `shift` | release_4 |
+| core clock at SS, 0.63 V, 100 C | 1.0 ns | -109.1 ps, 544 endpoints, -25.1 ns at sign-off (`in_valid` to the input register); met at TT and FF; slack of paths into or out of a macro is an estimate | release_4 |
+| hold, every corner | met | met at SS and TT; -3.45 ps at FF on 7 scan paths inside the AHB-Lite slave, in `func` and `shift`; slack of paths into or out of a macro is an estimate | release_4 |
 | throughput | one block per 8 cycles | 8.000 cycles per block in steady state | release_3, bench run `workload` |
 | latency without stalls | at most 28 cycles | 28, and 44 including waits | release_3, bench run `workload` |
 | bench | bit-exact and cycle-exact | 12 of 12 runs pass with the checks of bench_6, and the gate-level runs pass (24 items) | release_3 |
@@ -35,7 +35,7 @@ commit.
 | utilization at start | 53% | 53.0% | place_17 |
 | outline | about 2:1, long side west to east, die at most 64,000 um2 | die 355.43 x 179.28 um (63,721 um2), core 352.19 x 176.04 um | release_3 |
 | SLVT share | at most 25% of cells | 16.0% after the swaps; LVT 76.9%, RVT 7.2% (hold delay cells) | release_4 |
-| clock tree (plan's budget) | insertion at most 450 ps, register skew 80 ps, 40 ps between connected registers, SRAM lead 25 to 55 ps at FF | routed and extracted: core_clk insertion 517.4 ps, register skew 85.7 ps; fabric_clk 411.4 and 78.6 ps (met); 58.8 ps setup and 53.7 ps hold skew between connected registers; 12 of 18 SRAM pins within their lead | release_3 (`scripts/clock_report.tcl`) |
+| clock tree (plan's budget) | insertion at most 450 ps, register skew 80 ps, 40 ps between connected registers, SRAM lead 25 to 55 ps at FF | routed and extracted: core_clk insertion 517.4 ps, register skew 85.7 ps; fabric_clk 411.4 and 78.6 ps (met); 58.8 ps setup and 53.7 ps hold skew between connected registers; 12 of 18 SRAM pins within their lead (an estimate) | release_3 (`scripts/clock_report.tcl`) |
 | port budgets in the timing model | input stream 400 ps, output stream 450 ps, AHB-Lite 1.1 ns each way | met at SS, TT and FF: input stream 518.4 ps from the mean clock arrival to the first register at SS against 570 ps | release_3 (`scripts/check_views.py`) |
 | port-register skew | at most 50 ps on core_clk | 39.4 ps at SS on core_clk; 39.0 ps on fabric_clk (125 ps) | release_3 |
 | clock-pin slew | at most 60 ps at TT | 45.1 ps | release_3 |
@@ -43,6 +43,12 @@ commit.
 | static IR drop | at most 3% per rail | 1.90% on VDD, 1.86% on VSS at 123.1 mW on the workload at TT (SRAM power from the specification's figures, an estimate) | release_4 |
 | routing | signals M1 to M7, power M8 and M9, no violation | 140 edges over capacity after global route, then 0 router violations after 9 detailed-route iterations; the routing check finds nothing | release_3 |
 | DRC and LVS | no class of error beyond a stock block's | pass (86,244 markers in 18 rules that stock blocks break too) | release_3 |
+
+The kit's SRAM macros have a typical Liberty view only, which the flow and
+the sign-off command use at every corner with a 10% derate instead of 5%.
+Setup and hold on paths into or out of a macro and the SRAM clock-pin leads
+therefore rest on typical SRAM timing and are estimates, as is the IR drop,
+whose SRAM power is the design plan's budget figure.
 
 The requirements estimate about 50,000 cells. Synthesis of the frozen RTL
 gives 109,045 and of d906573 110,622, because the window and ring
