@@ -45,7 +45,7 @@
     "plusargs": [
       "+test=workload",
       "+test=ctu32",
-      "+test=ctu64",
+      "+test=ctu64,main_direction",
       "+test=ctu128",
       "+test=wide",
       "+test=swap",

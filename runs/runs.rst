@@ -702,3 +702,12 @@ only indicative.
      - 3 edges
      - 0
      - 35,978 (design area)
+   * - bench_7
+     - 52af52b (RTL) with the bench committed with this record
+     - RTL bench (12 of 12), coverage (99.5% of lines) and mutants (28 of 30, 17 of 20), no flow
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -3298,7 +3298,7 @@ module vvc_alf_tb;
       case (test)
         "workload": bench.run_workload();
         "ctu32": bench.run_ctu32();
-        "ctu64": begin
+        "ctu64", "main_direction": begin
           bench.reset_all();
           bench.play_case(test);
         end

@@ -576,6 +576,91 @@ def case_overload_long(rng):
     return write_case("overload_long", items, result, regs, notes=notes)
 
 
+# main-direction margins below this one
+MARGIN = 128
+
+# lines of equal row, column and diagonal in a 6x6 patch
+PATCH_ROWS, PATCH_COLUMNS = np.mgrid[0:6, 0:6]
+PATCH_LINES = np.array([PATCH_ROWS, PATCH_COLUMNS, PATCH_ROWS + PATCH_COLUMNS, PATCH_ROWS - PATCH_COLUMNS])
+
+
+def line_patches(rng, count):
+    """up to three lines of a 6x6 patch raised or lowered by up to three levels, and sparse noise of one level"""
+    patches = np.zeros((count, 6, 6), dtype=np.int64)
+    for line in range(3):
+        used = rng.random(count) < (1.0 if line == 0 else 0.6)
+        key = PATCH_LINES[rng.integers(0, 4, count)]
+        offset = rng.integers(-5, 11, count)
+        level = rng.integers(-3, 4, count) * used
+        patches += (key == offset[:, None, None]) * level[:, None, None]
+    patches += (rng.random((count, 6, 6)) < 0.3) * rng.integers(-1, 2, (count, 6, 6))
+    return patches
+
+
+def main_direction_margins(windows):
+    """d1 * hv0 - hv1 * d0 of the 10x10 luma windows of blocks away from every boundary, positive when the
+    diagonal direction is the main one, and whether the two main directions give different classes from
+    lower sums above zero"""
+    centre = windows[:, 1:9, 1:9]
+    laplacians = (np.abs(2 * centre - windows[:, 0:8, 1:9] - windows[:, 2:10, 1:9]),
+                  np.abs(2 * centre - windows[:, 1:9, 0:8] - windows[:, 1:9, 2:10]),
+                  np.abs(2 * centre - windows[:, 0:8, 0:8] - windows[:, 2:10, 2:10]),
+                  np.abs(2 * centre - windows[:, 0:8, 2:10] - windows[:, 2:10, 0:8]))
+    parity = (np.arange(8)[:, None] + np.arange(8)[None, :]) % 2 == 0
+    vertical, horizontal, diagonal0, diagonal1 = [(laplacian * parity).sum(axis=(1, 2)) for laplacian in laplacians]
+    hv1, hv0 = np.maximum(vertical, horizontal), np.minimum(vertical, horizontal)
+    d1, d0 = np.maximum(diagonal0, diagonal1), np.minimum(diagonal0, diagonal1)
+    strong = (hv1 > 2 * hv0) | (d1 > 2 * d0)
+    return d1 * hv0 - hv1 * d0, strong & (hv0 > 0) & (d0 > 0)
+
+
+def case_main_direction(rng):
+    # Blocks on an 8-sample grid get a line patch each whose main direction is decided by a product margin
+    # below 128, diagonal and horizontal or vertical in turn, with a strong direction so that the class
+    # follows the decision. A patch covers block rows and columns -1 to 4, inside no other such block's
+    # window, on a ramp whose Laplacians are zero.
+    width, height, ctu = 128, 64, 64
+    bands = ((1, MARGIN - 1), (1 - MARGIN, -1))
+    rows, columns = np.mgrid[0:height, 0:width]
+    luma = 300 + 3 * columns + 2 * rows
+    blocks = [(x, y) for y in range(4, height - 8, 8) for x in range(4, width - 8, 8)]
+    for number, (x, y) in enumerate(blocks):
+        low, high = bands[number % 2]
+        for _ in range(40):
+            patches = line_patches(rng, 512)
+            windows = np.broadcast_to(luma[y - 3:y + 7, x - 3:x + 7], (512, 10, 10)).copy()
+            windows[:, 2:8, 2:8] += patches
+            margins, strong = main_direction_margins(windows)
+            found = np.nonzero(strong & (margins >= low) & (margins <= high))[0]
+            if found.size:
+                luma[y - 1:y + 5, x - 1:x + 5] += patches[found[0]]
+                break
+        else:
+            raise RuntimeError(f"main_direction: no patch for the block at {x},{y}")
+
+    # every block keeps its margin once all patches are in
+    windows = np.array([luma[y - 3:y + 7, x - 3:x + 7] for x, y in blocks])
+    margins, strong = main_direction_margins(windows)
+    diagonal = strong & (margins >= 1) & (margins < MARGIN)
+    other = strong & (margins <= -1) & (margins > -MARGIN)
+    if not np.all(diagonal | other):
+        raise RuntimeError("main_direction: a patch changed another block's margin")
+
+    side = filters_on_side(rng, width // ctu)
+    for column in range(width // ctu):
+        set_flags(side, 0, column, luma_set=int(rng.integers(16, model.LAST_APS_SET + 1)))
+    picture = model.Picture(width, height, ctu, luma, natural_chroma(rng, luma, 480), natural_chroma(rng, luma, 560),
+                            side)
+    words = random_bank(rng)
+    edges = stream.clean_edges(width, height, ctu, 0)
+    items = [stream.StreamPicture(picture, model.CoefficientStore(words), edges)]
+    result = stream.run_stream(items)
+    regs = configuration_writes(picture) + coefficient_writes(words) + START_WRITES
+    notes = [f"diagonal_by_less_than_{MARGIN} {int(diagonal.sum())}",
+             f"horizontal_or_vertical_by_less_than_{MARGIN} {int(other.sum())}"]
+    return write_case("main_direction", items, result, regs, notes=notes)
+
+
 CASES = {
     "workload": (case_workload, 101),
     "ctu32": (case_ctu32, 102),
@@ -590,6 +675,7 @@ CASES = {
     "clear_run": (case_clear_run, 111),
     "overload": (case_overload, 112),
     "overload_long": (case_overload_long, 113),
+    "main_direction": (case_main_direction, 114),
 }
 
 
