@@ -101,7 +101,11 @@ Not run
 
 Gate-level simulation, equivalence and the flow were not run, since the RTL
 did not change. Coverage was not run on the bench before this change. The
-five survivors left were not looked at again.
+five survivors left were not looked at again. They are the mutants that
+bench_6 discusses, on the same statements: 11 and 19 there too, 99 as 102
+(the chroma gate's enable), 101 as 104 (the ring's read enable) and 106 as
+the line store's ``near_valid`` stuck at 1. Mutant numbers follow the draw,
+which changed with the RTL repairs of 52af52b.
 
 Weaknesses
 ----------
