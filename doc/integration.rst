@@ -7,13 +7,16 @@ its east edge, and has its AHB-Lite slave, clocks, resets and scan ports on
 the south edge. Nothing connects on the north edge. The block uses every
 metal layer from M1 to M9, so the parent routes around it and not over it.
 
-The hand-off views of release 1.1 are built by ``make signoff`` from a clean
-checkout of ca58961 (release_3): the RTL of d906573, routed, with the SLVT
+The hand-off views of release 1.2 are built by ``make signoff`` from a clean
+checkout of 7e99e4b (release_4): the RTL of d906573, routed, with the SLVT
 swaps of its repair stage, filled and extracted. That design is not signed
-off. It misses setup at the slow corner by 222.8 ps and hold at the fast
-corner by 13.2 ps, and its views check passes (release_3). The views of
-release 1.0 came from the frozen RTL (423a012) in release_2. Figures below
-name the run they come from.
+off. It misses setup at the slow corner by 109.1 ps and hold at the fast
+corner by 3.45 ps, and its views check misses the input stream's budget by
+7.9 ps (release_4). Its RTL predates the repairs of 52af52b, which change
+the slave's view of the core reset, the engine queue's drops and the hold of
+``out_data`` at a core reset (interface specification, Resets and Engine
+schedule), so views of the current RTL are needed before hand-off. Figures
+below name the run they come from.
 
 Outline
 -------
@@ -263,8 +266,9 @@ request low after its own reset must end before the first request that the
 slave launches after ``F+2``. Both allow each synchronizer stage one extra
 cycle to resolve. The throughput figures need the rated ``core_clk``. Each clock has its own tree inside
 the block, and the timing models carry its insertion delay in their arcs.
-On the routed database of release_3 the slow-corner insertion is 517.4 ps
-on ``core_clk`` and 411.4 ps on ``fabric_clk`` (``scripts/clock_report.tcl``),
+On the routed database of release_4 the slow-corner insertion on
+``core_clk`` is 505.7 ps (``scripts/clock_report.tcl``). On that of
+release_3 it is 517.4 ps on ``core_clk`` and 411.4 ps on ``fabric_clk``,
 and the sign-off command reads the mean register arrival at 439.2 and
 348.7 ps.
 
@@ -382,7 +386,7 @@ Power and IR drop
 -----------------
 
 The static IR limit is 3% per rail, and the block and the parent share it,
-because their drops add. The block's figures below come from release_3,
+because their drops add. The block's figures below come from release_4,
 at the typical corner (0.70 V) with the activity of the sustained
 workload run of the testbench.
 
@@ -393,19 +397,19 @@ workload run of the testbench.
      - Value
      - Run
    * - Power on the workload
-     - 124.5 mW, an estimate
-     - release_3
+     - 123.1 mW, an estimate
+     - release_4
    * - Static IR drop on ``VDD``
-     - 1.90% (13.3 mV), an estimate
-     - release_3
+     - 1.90%, an estimate
+     - release_4
    * - Static IR drop on ``VSS``
-     - 1.87% (13.1 mV), an estimate
-     - release_3
+     - 1.86%, an estimate
+     - release_4
    * - Left to the parent on ``VDD``
-     - 1.10% (7.7 mV), up to the block's M9 straps
+     - 1.10%, up to the block's M9 straps
      -
    * - Left to the parent on ``VSS``
-     - 1.13% (7.9 mV), up to the block's M9 straps
+     - 1.14%, up to the block's M9 straps
      -
 
 The figures are estimates because the SRAM power in them is the budget
@@ -421,8 +425,8 @@ corner with a 10% derate instead of 5%. These figures therefore rest on
 typical SRAM timing or on the per-macro power of the design plan:
 
 * setup and hold at the slow and fast corners on every path into or out of a
-  macro (release_3)
-* the power on the workload and both IR drop figures (release_3)
+  macro, and the SRAM clock pins' lead
+* the power on the workload and both IR drop figures (release_4)
 
 Views
 -----

@@ -711,3 +711,12 @@ only indicative.
      - not run
      - not run
      - not run
+   * - release_5
+     - 52af52b (RTL repairs), clean make signoff, bench of 323aa9c
+     - detailed route (second iteration, 89,512 violations, unfinished when recorded)
+     - -157.2 at global route
+     - -38.2
+     - +8.6 at FF
+     - 299 edges
+     - not routed
+     - 36,043 (design area)

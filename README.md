@@ -12,37 +12,48 @@ flat block on ASAP7 at 1.0 GHz with 15 SRAM macros, an AHB-Lite slave on a
 
 ## Targets and results
 
-Release 1.2 is commit 7e99e4b (tag `release-1.2`), on the RTL of d906573. Its figures come from
-one `make signoff` from a clean checkout of that commit (release_4, recorded
-in runs/ with every check that failed). The design is not signed off: the
-sign-off command ends on SIGNOFF FAIL (slack and electrical), and `signoff
-run --release` was not run on that build. Release 1.1 (ca58961, tag
-`release-1.1`) is recorded in release_3. Release 1.0 (commit 2d48ded, tag
-`release-1.0`, the frozen RTL of 423a012) is recorded in release_2. Rows
-that name another run give that run's figure, recorded in runs/ with its
-commit.
+The design is not signed off. Main carries the RTL of 52af52b, which repairs
+three faults against the interface specification: the AHB-Lite slave's view
+of the core reset, which now falls with `core_rst_n`, the engine queue's
+drops, which now follow the schedule for every input, and `out_data`, which
+no longer loads during a core reset. Its layout (release_5, a clean `make
+signoff` of that RTL) was in detailed routing when these figures were
+recorded: at the end of the global route stage it reads -157.2 ps and -38.2
+ns at SS with 299 congested edges, 45 ps worse than release_4, because its
+global placement arranged the units differently. So the repaired RTL has no
+sign-off figures yet. The bench, coverage and mutant rows below are of this
+commit's RTL and bench (bench_7); the layout rows are release 1.2's.
+
+Release 1.2 is commit 7e99e4b (tag `release-1.2`), on the RTL of d906573
+from before those repairs. Its figures come from one `make signoff` from a
+clean checkout of that commit (release_4), which ended on SIGNOFF FAIL
+(slack and electrical); `signoff run --release` was not run on that build.
+Release 1.1 (ca58961, tag `release-1.1`) is recorded in release_3, and
+release 1.0 (2d48ded, tag `release-1.0`, the frozen RTL of 423a012) in
+release_2. Each row names the run that gives its figure, recorded in runs/
+with its commit.
 
 | target | specification | result | run |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 1.0 ns | -109.1 ps, 544 endpoints, -25.1 ns at sign-off (`in_valid` to the input register); met at TT and FF; slack of paths into or out of a macro is an estimate | release_4 |
 | hold, every corner | met | met at SS and TT; -3.45 ps at FF on 7 scan paths inside the AHB-Lite slave, in `func` and `shift`; slack of paths into or out of a macro is an estimate | release_4 |
-| throughput | one block per 8 cycles | 8.000 cycles per block in steady state | release_3, bench run `workload` |
-| latency without stalls | at most 28 cycles | 28, and 44 including waits | release_3, bench run `workload` |
-| bench | bit-exact and cycle-exact | 12 of 12 runs pass with the checks of bench_6, and the gate-level runs pass (24 items) | release_3 |
-| mutants | 85% of all, 70% of control | 27 of 30 (90.0%), 16 of 20 (80.0%) | release_3 |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | release_3 |
-| cells | about 50,000 estimated | 110,622 synthesized, 134,336 routed, taps aside; the plan's size table per unit explains the difference from the estimate | release_3, size_1 |
+| throughput | one block per 8 cycles | 8 cycles per block in steady state | bench_7, bench run `workload` |
+| latency without stalls | at most 28 cycles | 28, and 44 including waits | bench_7, bench run `workload` |
+| bench | bit-exact and cycle-exact | 12 of 12 runs pass on the RTL of 52af52b with the tests of bench_7, among them the core reset during an access, the overloaded schedule, `out_data` through a core reset and the classifier's main direction; gate-level runs not yet on this RTL | bench_7 |
+| mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 17 of 20 (85.0%) | bench_7 |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.3% of branches | bench_7 |
+| cells | about 50,000 estimated | 110,622 synthesized, 135,017 routed, taps aside; the plan's size table per unit explains the difference from the estimate | release_4, size_1 |
 | utilization at start | 53% | 53.0% | place_17 |
 | outline | about 2:1, long side west to east, die at most 64,000 um2 | die 355.43 x 179.28 um (63,721 um2), core 352.19 x 176.04 um | release_3 |
 | SLVT share | at most 25% of cells | 16.0% after the swaps; LVT 76.9%, RVT 7.2% (hold delay cells) | release_4 |
-| clock tree (plan's budget) | insertion at most 450 ps, register skew 80 ps, 40 ps between connected registers, SRAM lead 25 to 55 ps at FF | routed and extracted: core_clk insertion 517.4 ps, register skew 85.7 ps; fabric_clk 411.4 and 78.6 ps (met); 58.8 ps setup and 53.7 ps hold skew between connected registers; 12 of 18 SRAM pins within their lead (an estimate) | release_3 (`scripts/clock_report.tcl`) |
-| port budgets in the timing model | input stream 400 ps, output stream 450 ps, AHB-Lite 1.1 ns each way | met at SS, TT and FF: input stream 518.4 ps from the mean clock arrival to the first register at SS against 570 ps | release_3 (`scripts/check_views.py`) |
-| port-register skew | at most 50 ps on core_clk | 39.4 ps at SS on core_clk; 39.0 ps on fabric_clk (125 ps) | release_3 |
-| clock-pin slew | at most 60 ps at TT | 45.1 ps | release_3 |
+| clock tree (plan's budget) | insertion at most 450 ps, register skew 80 ps, 40 ps between connected registers, SRAM lead 25 to 55 ps at FF | routed and extracted: core_clk insertion 505.7 ps, register skew 99.9 ps; fabric_clk 362.1 and 57.9 ps (met); 74.1 ps setup and 38.0 ps hold skew between connected registers; 14 of 18 SRAM pins within their lead (an estimate) | release_4 (`scripts/clock_report.tcl`) |
+| port budgets in the timing model | input stream 400 ps, output stream 450 ps, AHB-Lite 1.1 ns each way | missed by `in_valid`: 577.9 ps from the mean clock arrival to the first register at SS against 570 ps; the other budgets met at SS, TT and FF | release_4 (`scripts/check_views.py`) |
+| port-register skew | at most 50 ps on core_clk | 33.9 ps at SS on core_clk | release_4 |
+| clock-pin slew | at most 60 ps at TT | 47.6 ps | release_4 |
 | slew and capacitance | Liberty's and the SDC's limits | 39 pins over the slew limit at SS, 15 at TT, 13 at FF, led by 0.361 ns (0.32 ns); capacitance met | release_4 |
 | static IR drop | at most 3% per rail | 1.90% on VDD, 1.86% on VSS at 123.1 mW on the workload at TT (SRAM power from the specification's figures, an estimate) | release_4 |
-| routing | signals M1 to M7, power M8 and M9, no violation | 140 edges over capacity after global route, then 0 router violations after 9 detailed-route iterations; the routing check finds nothing | release_3 |
-| DRC and LVS | no class of error beyond a stock block's | pass (86,244 markers in 18 rules that stock blocks break too) | release_3 |
+| routing | signals M1 to M7, power M8 and M9, no violation | 3 edges over capacity after global route, then 0 router violations; the routing check finds nothing | release_4 |
+| DRC and LVS | no class of error beyond a stock block's | pass | release_4 |
 
 The kit's SRAM macros have a typical Liberty view only, which the flow and
 the sign-off command use at every corner with a 10% derate instead of 5%.
@@ -66,11 +77,16 @@ Closed:
   reference model (`model/`) and the bench cases (`tests/cases/`, written by
   `tests/gen_cases.py`).
 - Full RTL at size with two luma lanes. The frozen RTL (423a012) was
-  released as 1.0; main carries d906573, which writes the ring's context
-  from the input register. On it the top-level bench passes all twelve
-  runs, coverage is 99.7% of lines and 99.5% of branches, and mutants pass
-  at 90.0% and 80.0% (release_3); bench_6 lists the survivors, checked with
-  tools on their own module or argued.
+  released as 1.0, and release 1.2 carries d906573. Main carries 52af52b,
+  which repairs three faults: an access waiting for the core when
+  `core_rst_n` fell was served after the reset and answered OKAY, an
+  overloaded picture dropped a block with a wait of exactly 24 and started
+  one that the schedule drops, and `out_data` took a new beat at the first
+  edge of a core reset. Each repair has a bench test that fails on the RTL
+  before it (`core_reset_access`, `overload`, `output_hold`, in the runs
+  `core_reset` and `slot_rules`). The bench passes all twelve runs, and
+  coverage and mutants pass (bench_7); survivors are listed in bench_6 and
+  bench_7, checked with tools on their own module or argued.
 - Constraints for the `func` and `shift` modes, ORFS synthesis at the slow
   corner without the withdrawn 256x256 macro, and the team's floorplan (pin
   order in `flow/pin_order.txt`), power grid, placement, clock tree,
@@ -78,72 +94,46 @@ Closed:
 - Threshold flavours: LVT for logic, flops and the clock tree, SLVT by
   repair, RVT only in hold delay cells (place_16).
 - Hand-off views and their check (`make views`, `scripts/check_views.py`),
-  seen to fail on damaged views (views_1); built by release_3, whose views
-  check passes.
-- Release 1.1 (release_3): `make signoff` from a clean checkout runs to the
-  end. Routing, DRC and LVS find nothing on the routed database. Setup at
-  TT and FF, port-register skew and clock-pin slew pass, as do bench,
-  coverage, mutants, equivalence, gate-level simulation, crossings,
-  constraints and exceptions, the power grid, IR drop, placement and the
-  goals, and the own views check, floorplan check, scan shift simulation
+  seen to fail on damaged views (views_1).
+- Release 1.2 (release_4): `make signoff` from a clean checkout runs to the
+  end. Routing, DRC, LVS, the clocks check, IR drop, the power grid,
+  bench, coverage, mutants, equivalence, gate-level simulation and
+  crossings pass, as do the own floorplan check, scan shift simulation
   through all eight chains and four-state check.
 
-Open (signoff/pending lists each miss with its figure):
+Open (signoff/pending lists each miss with the figures of release_4, the
+last sign-off run):
+- The repaired RTL (52af52b) has no routed layout or sign-off run yet.
+  release_5 reached the end of the global route stage at -157.2 ps and
+  -38.2 ns at SS with 299 congested edges and FF hold met (+8.6 ps); its
+  detailed route had not finished when recorded. Its global placement put
+  the luma lanes in the west half instead of the east end, as the placement
+  of route_21 moved the units after another small netlist change: the
+  floorplan does not hold the units' positions, so a netlist change can
+  undo the placement that release_4 was closed on. Holding the window, the
+  classifier and the lanes together by placement regions is the next step.
 - Release 1.2 (release_4): setup at SS -109.1 ps on 544 endpoints (-25.1
   ns), led by `in_valid`, which selects all 272 input register bits; the
   same path misses the views check's input budget (577.9 against 570 ps).
   Hold at FF -3.45 ps on 7 scan paths in the AHB-Lite slave. Slew: 39 pins
   at SS. The clock tree exceeds the plan's budget on core_clk insertion
   (505.7 ps), register skew (99.9 ps), setup skew between connected
-  registers (74.1 ps) and 4 of 18 SRAM leads. An input register without
-  that select (branch `iv`, route_21) ended the tree stage 35 ps better,
-  but its global placement arranged the units differently and did not
-  route; the units' positions are not yet held by the floorplan.
-  The entries below give the earlier state.
-- Setup at SS: -222.8 ps, 640 endpoints, -34.3 ns (release_3). The
-  classifier's first stage leads (`class_window` to
-  `u_classify.stage1_rows`), then the input register and the luma lanes'
-  first stage: all of them paths from the window, in the middle of the
-  core, to units that the placement spreads; the classifier is split
-  between the west half and the south-east. The flavour swaps end at 16.8%
-  SLVT, and the routed repair's second part (sizing and buffering with a
-  second route) is not in `make signoff`.
-- Hold: -13.2 ps at FF on 22 endpoints and -2.4 ps at TT on 5, in both
-  modes, inside the AHB-Lite slave, where a fabric_clk leaf buffer of the
-  capture registers arrives 61 ps after the launch one (release_3). The
-  global route stage's hold repair ends on the margin warning (RSZ-0064).
-- The routed clock tree exceeds the plan's budget on core_clk insertion
-  (517.4 against 450 ps) and register skew (85.7 against 80 ps), on the
-  skew between connected registers (58.8 and 53.7 against 40 ps), and on 6
-  of 18 SRAM clock pins' lead (release_3).
-- Slew: 997 pins at SS on signal nets whose routed wires are slower than
-  the global route's estimate, and 2 outputs over the capacitance limit
-  (release_3).
-- `signoff run --release` fails while these are open (release_3).
-- Since release 1.1, main repairs at global route with 20% slew and
-  capacitance margins and a hold margin of 25 ps. Rerun from release_3's
-  tree database (route_19, sign-off of slack, electrical and clocks only),
-  this leaves 205 slew pins at SS instead of 997, 1 capacitance pin, hold
-  met at TT and -2.4 ps on 3 endpoints at FF, and setup at SS at -211.7 ps
-  on 660 endpoints (-30.3 ns), now led by the window to the luma lanes'
-  first stage. No clean `make signoff` has run on it yet.
+  registers (74.1 ps) and 4 of 18 SRAM leads. `signoff run --release` was
+  not run on it.
 - The timing of one run does not predict the next: route_12 and release_2,
   same RTL and scripts, ended the global route stage at -69.9 and -152.6 ns
-  of TNS. The placement stage's database differs in two cell orientations
-  between runs at 8 threads, and the later stages amplify that.
-- The filter sum's upper byte added in stage 3 (branch `fs`, route_18)
-  shortens the lane's final carry chain from 16 carry cells to 7 and a
-  select, but that path misses neither at global route nor routed on
-  d906573, and its global route ended within the spread of two runs of the
-  same scripts; it is not merged.
-- The metal ECO on release 1.0's routed database, routed again from the
-  guides alone (`FLOW_ECO_FULL_REROUTE=1`), estimated -113.2 ps and -30.8
-  ns before its route and reached 0 router violations, but its extracted
-  timing came out at -892.6 ps at SS and -407.2 ps at FF (eco_7). The cause
-  is the incremental global route, which routed the repair's touched nets
-  again on a congested block: the worst path's first net grew from 40.7 to
-  114.5 fF, and 20 nets more than doubled their resistance, while the clock
-  nets stayed as they were. Its database is not used.
+  of TNS, because the placement stage's database differs in two cell
+  orientations between runs at 8 threads.
+- The wait-state bounds and the edges of `STATUS`, `ERROR_COUNT` and
+  `BANK[2]` that the interface specification now gives come from the RTL
+  (worked out, and for the first from a simulation of `alf_regs` with random
+  clock phase and resets, outside the repository); no bench test checks
+  them.
+- The metal ECO (`flow/eco_metal.tcl`, `make eco FLOW_ECO_REROUTE=1`)
+  stays outside `make signoff` and CI. It ran at 9eb1e9f on release 1.0's
+  routed database (eco_7), where the incremental global route detoured the
+  touched nets and the extracted result (-892.6 ps at SS) was not used. No
+  later layout has needed it.
 
 ## Use
 
