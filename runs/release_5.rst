@@ -87,8 +87,10 @@ in release_4.
 Not run
 -------
 
-The detailed route started at 3:26. Its first iteration ended on 107,788
-violations, and its second was half done with 89,512 at 4:19, when this
-record was written. The routed timing, the flavour swaps, the GDS, the
-views, the own checks and the sign-off command had not run then, so the
-repaired RTL has no sign-off figures yet and release_4's remain the last.
+The detailed route started at 3:26. Its first iteration (the router's 0th)
+ended on 107,788 violations and its second on 41,346 at 4:31, each taking
+about 30 minutes, where release_4's whole detailed route took 1 h 17 min.
+That route was still running when this record was written. The routed
+timing, the flavour swaps, the GDS, the views, the own checks and the sign-
+off command had not run then, so the repaired RTL has no sign-off figures
+yet and release_4's remain the last.

@@ -713,7 +713,7 @@ only indicative.
      - not run
    * - release_5
      - 52af52b (RTL repairs), clean make signoff, bench of 323aa9c
-     - detailed route (second iteration, 89,512 violations, unfinished when recorded)
+     - detailed route (41,346 violations after its second iteration, unfinished when recorded)
      - -157.2 at global route
      - -38.2
      - +8.6 at FF
