@@ -91,6 +91,6 @@ The detailed route started at 3:26. Its first iteration (the router's 0th)
 ended on 107,788 violations and its second on 41,346 at 4:31, each taking
 about 30 minutes, where release_4's whole detailed route took 1 h 17 min.
 That route was still running when this record was written. The routed
-timing, the flavour swaps, the GDS, the views, the own checks and the sign-
-off command had not run then, so the repaired RTL has no sign-off figures
-yet and release_4's remain the last.
+timing, the flavour swaps, the GDS, the views, the own checks and the
+sign-off command had not run then, so the repaired RTL has no sign-off
+figures yet and release_4's remain the last.
