@@ -84,13 +84,14 @@ endpoint stuck at -1.479 ps (a scan input in the ring's context,
 endpoints to the 25 ps margin. The stage took 1 h 52 min, against 1 h 16 min
 in release_4.
 
-Not run
+Stopped
 -------
 
 The detailed route started at 3:26. Its first iteration (the router's 0th)
-ended on 107,788 violations and its second on 41,346 at 4:31, each taking
-about 30 minutes, where release_4's whole detailed route took 1 h 17 min.
-That route was still running when this record was written. The routed
+ended on 107,788 violations, its second on 41,346 and its third on 37,636,
+about 30 minutes each, where release_4's whole detailed route took 1 h 17
+min. The run was stopped at 5:07, in the fourth iteration, because it could
+not reach the end and the sign-off command within the session. The routed
 timing, the flavour swaps, the GDS, the views, the own checks and the
-sign-off command had not run then, so the repaired RTL has no sign-off
-figures yet and release_4's remain the last.
+sign-off command did not run, so the repaired RTL has no sign-off figures
+yet and release_4's remain the last.

@@ -713,7 +713,7 @@ only indicative.
      - not run
    * - release_5
      - 52af52b (RTL repairs), clean make signoff, bench of 323aa9c
-     - detailed route (41,346 violations after its second iteration, unfinished when recorded)
+     - detailed route, stopped in its fourth iteration (37,636 violations after the third)
      - -157.2 at global route
      - -38.2
      - +8.6 at FF

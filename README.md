@@ -17,8 +17,9 @@ three faults against the interface specification: the AHB-Lite slave's view
 of the core reset, which now falls with `core_rst_n`, the engine queue's
 drops, which now follow the schedule for every input, and `out_data`, which
 no longer loads during a core reset. Its layout (release_5, a clean `make
-signoff` of that RTL) was in detailed routing when these figures were
-recorded: at the end of the global route stage it reads -157.2 ps and -38.2
+signoff` of that RTL) was stopped in detailed routing, which did not
+converge within the session (37,636 violations after three iterations). At
+the end of the global route stage it reads -157.2 ps and -38.2
 ns at SS with 299 congested edges, 45 ps worse than release_4, because its
 global placement arranged the units differently. So the repaired RTL has no
 sign-off figures yet. The bench, coverage and mutant rows below are of this
@@ -106,7 +107,8 @@ last sign-off run):
 - The repaired RTL (52af52b) has no routed layout or sign-off run yet.
   release_5 reached the end of the global route stage at -157.2 ps and
   -38.2 ns at SS with 299 congested edges and FF hold met (+8.6 ps); its
-  detailed route had not finished when recorded. Its global placement put
+  detailed route was stopped in its fourth iteration, with 37,636
+  violations after the third. Its global placement put
   the luma lanes in the west half instead of the east end, as the placement
   of route_21 moved the units after another small netlist change: the
   floorplan does not hold the units' positions, so a netlist change can
