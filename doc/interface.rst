@@ -350,15 +350,20 @@ all of them within 28 cycles of that beat.
 Resets
 ------
 
-``core_rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer. A ``core_rst_n`` pulse of any width resets the core, provided
-that it meets the minimum pulse width that the cell library gives the
-synchronizer flops' reset pin (30 ps at the slow corner with a sharp edge,
-40 ps at a 40 ps transition). A core reset alone:
+``core_rst_n`` is asserted asynchronously and passes a two-stage
+synchronizer on each clock. A ``core_rst_n`` pulse of any width resets the
+core, provided that it meets the minimum pulse width that the cell library
+gives the first stage's reset pin (30 ps at the slow corner with a sharp edge,
+40 ps at a 40 ps transition). Let ``R`` be the first ``core_clk`` rising edge
+after ``core_rst_n`` falls. The core's registers take the reset at ``R+1``.
+Let ``C`` be the first ``core_clk`` rising edge after ``core_rst_n`` rises
+that is also later than ``R``. The core leaves reset after ``C+1`` and takes
+stream beats from ``C+2``. A fall within a flop's setup window of ``R`` can
+move both ``R+1`` and ``C`` one edge later. A core reset alone:
 
-* drops every block in flight. A beat due at the first ``core_clk`` edge of
-  the reset still leaves, and ``out_valid`` is low from the next edge until
-  the first output of a new picture
+* drops every block in flight. A beat that the output register takes at
+  ``R`` still leaves, and ``out_valid`` is low from ``R+1`` until the first
+  output of a new picture
 * keeps ``out_data`` unchanged
 * clears ``CONTROL.RUN``, so that every beat is ignored until software sets
   ``RUN`` again
@@ -390,13 +395,20 @@ alone:
   the whole access or make none of it. A partly written word never reaches
   a bank or register.
 
-The slave's view of the core reset falls with ``core_rst_n`` and rises
-through a two-stage synchronizer on ``fabric_clk``. Let ``F`` be the first
-``fabric_clk`` rising edge after ``core_rst_n`` rises. An address phase at
-``F+2`` or later is served as usual, and one at ``F`` or ``F+1``, or while
-``core_rst_n`` is low, gets ERROR if it needs the core. An access that is waiting for the core when
-``core_rst_n`` falls ends with ERROR, unless the core has already served it
-(section Simultaneous requests). Reads of ``ID`` and writes of coefficient
+The slave sees the core reset through the synchronizer on ``fabric_clk``,
+so its view changes only at ``fabric_clk`` edges. Let ``G`` be the first
+``fabric_clk`` rising edge after ``core_rst_n`` falls, and ``F`` the first
+``fabric_clk`` rising edge after ``core_rst_n`` rises that is also later than
+``G``. The view is low from ``G`` to ``F+1``. An address phase at ``F+2`` or
+later is served as usual, and one from ``G+1`` to ``F+1`` gets ERROR without
+wait states if it needs the core. An access that needs the core and is
+accepted at ``G`` or earlier, but not yet served, ends with ERROR after wait
+states. The slave stops its request when ``core_rst_n`` falls, so the core
+never serves a request that the slave launches after the fall. The core can
+still serve, at ``R``, a request that reached it before the fall. Such an
+access also ends with ERROR, and its effect follows the Simultaneous requests
+table. A fall within a flop's setup window of ``G`` can move ``G`` and ``F``
+one edge later. Reads of ``ID`` and writes of coefficient
 lanes 0 to 2 need no core, so they are served during a core reset.
 
 AHB-Lite slave
@@ -420,8 +432,9 @@ Accesses must be 32 bits wide and word aligned.
    * - Write to a read-only register, read of the coefficient window
      - ERROR, no wait state
    * - Access that needs the core while it is in reset
-     - ERROR, with no wait state when the address phase finds the core in
-       reset, and after wait states when the reset falls during the access
+     - ERROR, with no wait state when the address phase comes after the
+       slave's view of the core reset has fallen, and after wait states when
+       the reset falls during the access (section Resets)
    * - Write of coefficient lane 3 while ``BANK[1]`` or ``BANK[2]`` is set
      - ERROR after wait states, nothing written
    * - Read of ``ID``, write of a coefficient lane 0 to 2
@@ -772,12 +785,12 @@ or bank.
        nothing. The read and write ports of a bank therefore never meet.
    * - A core reset after the core has served an access
      - The access is carried out, and register writes are then undone by the
-       reset. The response is OKAY when the core served the access at least
-       four ``fabric_clk`` periods before ``core_rst_n`` falls, ERROR when it
-       served it less than one period before, and either in between, because
-       the acknowledge must pass the slave's synchronizer before the slave
-       sees the reset. A lane-3 write that ends with ERROR in this way may
-       have written its word, and the bank keeps it.
+       reset. The response is OKAY when the core served the access more than
+       three ``fabric_clk`` periods before ``core_rst_n`` falls, ERROR when it
+       served it at ``R``, and either in between, because the acknowledge must pass the slave's synchronizer
+       and the slave answers ERROR once its view of the reset has fallen. A
+       lane-3 write that ends with ERROR in this way may have written its
+       word, and the bank keeps it.
 
 Two bus accesses never meet, because the slave takes one access at a time.
 

@@ -14,6 +14,7 @@ module alf_ahb_slave (
   output logic [31:0]  ahb_hrdata,
   output logic         ahb_hresp,
   input  logic         core_running,
+  input  logic         request_clear_n,
   output logic         request,
   output logic         request_coef,
   output logic         request_write,
@@ -75,20 +76,22 @@ module alf_ahb_slave (
   logic accept;
   logic launch;
   logic complete;
+  logic abandon;
 
   assign accept = address_phase & ahb_hreadyout;
-  assign launch = (state == STATE_WAIT) & core_running & ~request & ~acknowledge & (settle_count == 3'd7);
+  assign launch = (state == STATE_WAIT) & core_running & ~acknowledge & (settle_count == 3'd7);
   assign complete = (state == STATE_SENT || state == STATE_BUSY) & acknowledge;
+  assign abandon = (state == STATE_SENT || state == STATE_BUSY) & ~core_running;
 
-  // The core reset view falls with the pin. An access that finds it low before the core has answered
-  // ends with an error, because the core drops a request that it had not served before its reset.
+  // An access that sees the core reset before its acknowledge ends with an error. The view is at least
+  // one edge behind the pin, so an acknowledge that arrives with it can come from a request that the
+  // core served after the pin fell, and the reset undoes it.
   always_ff @(posedge fabric_clk) begin
     if (!ahb_hresetn) begin
       state <= STATE_IDLE;
       ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;
       stage_pending <= 1'b0;
-      request <= 1'b0;
     end else begin
       stage_pending <= accept & ~access_error & ahb_hwrite & coef_hit & ~lane3;
 
@@ -107,15 +110,16 @@ module alf_ahb_slave (
             ahb_hresp <= 1'b1;
             state <= STATE_ERROR_FIRST;
           end else if (launch) begin
-            request <= 1'b1;
             state <= STATE_SENT;
           end
         end
 
         STATE_SENT,
         STATE_BUSY: begin
-          if (complete) begin
-            request <= 1'b0;
+          if (abandon) begin
+            ahb_hresp <= 1'b1;
+            state <= STATE_ERROR_FIRST;
+          end else if (complete) begin
             if (response_error) begin
               ahb_hresp <= 1'b1;
               state <= STATE_ERROR_FIRST;
@@ -123,10 +127,6 @@ module alf_ahb_slave (
               ahb_hreadyout <= 1'b1;
               state <= STATE_IDLE;
             end
-          end else if (!core_running) begin
-            request <= 1'b0;
-            ahb_hresp <= 1'b1;
-            state <= STATE_ERROR_FIRST;
           end else begin
             state <= STATE_BUSY;
           end
@@ -153,6 +153,20 @@ module alf_ahb_slave (
           end
         end
       endcase
+    end
+  end
+
+  // The pin clears the request at once, so that the core never sees a request launched after the pin
+  // fell. The state machine learns of the reset from the view an edge or two later.
+  always_ff @(posedge fabric_clk or negedge request_clear_n) begin
+    if (!request_clear_n) begin
+      request <= 1'b0;
+    end else if (!ahb_hresetn) begin
+      request <= 1'b0;
+    end else if (launch) begin
+      request <= 1'b1;
+    end else if (complete || abandon) begin
+      request <= 1'b0;
     end
   end
 

@@ -34,6 +34,7 @@ module alf_regs (
 );
 
   logic         core_running;
+  logic         core_request_clear_n;
   logic         request;
   logic         request_sync;
   logic         request_coef;
@@ -45,13 +46,15 @@ module alf_regs (
   logic         response_error;
   logic [31:0]  response_data;
 
-  // The slave's view of the core reset falls with the pin, so that a pulse between two fabric_clk
-  // edges still reaches it, and rises two fabric_clk edges after the pin.
+  // The slave's view of the core reset changes only at fabric_clk edges. The request is cleared with
+  // the pin, so that a request launched after the pin fell and before the view shows it never reaches
+  // the core.
   alf_reset_sync u_core_running_sync (
-    .clk       (fabric_clk),
-    .rst_n_in  (core_rst_n_raw),
-    .scan_mode (scan_mode),
-    .rst_n_out (core_running)
+    .clk         (fabric_clk),
+    .rst_n_in    (core_rst_n_raw),
+    .scan_mode   (scan_mode),
+    .rst_n_clear (core_request_clear_n),
+    .rst_n_out   (core_running)
   );
 
   // handshake crossings
@@ -82,6 +85,7 @@ module alf_regs (
     .ahb_hrdata      (ahb_hrdata),
     .ahb_hresp       (ahb_hresp),
     .core_running    (core_running),
+    .request_clear_n (core_request_clear_n),
     .request         (request),
     .request_coef    (request_coef),
     .request_write   (request_write),

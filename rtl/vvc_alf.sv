@@ -38,12 +38,16 @@ module vvc_alf
 
   // core reset
   logic rst_n;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic rst_n_clear;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   alf_reset_sync u_core_reset (
-    .clk       (core_clk),
-    .rst_n_in  (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (rst_n)
+    .clk         (core_clk),
+    .rst_n_in    (core_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n_clear (rst_n_clear),
+    .rst_n_out   (rst_n)
   );
 
   // registers and coefficient writes
