@@ -81,9 +81,10 @@ covers it. Bench runs are named by their ``+test`` argument.
        delay.
      - serious
      - ``ahb_hresetn`` is used as released by the bus. Beats are accepted from
-       the third ``core_clk`` edge after ``core_rst_n`` rises.
+       the fourth ``core_clk`` edge after ``core_rst_n`` rises, because the
+       core's reset passes one plain flop after its synchronizer.
      - ``fabric_reset`` (write in the first cycle after ``ahb_hresetn`` rises),
-       ``core_reset`` (beats at the first three edges after release).
+       ``core_reset`` (beats at the first four edges after release).
    * - DR-9
      - A fabric reset after the core has seen a request lets reset address and
        data bits reach the core while it captures them.
@@ -200,7 +201,7 @@ until software sets ``CONTROL.RUN``.
        ``STATUS.CORE_RESET`` tells software to restore the configuration and
        the coefficients, request the swap, set ``RUN`` and clear the bit.
      - ``core_reset`` and ``both_resets``: beats before ``RUN``, also in the
-       first and third cycles after ``core_rst_n`` rises, the register
+       first and fourth cycles after ``core_rst_n`` rises, the register
        values after the reset, the restore sequence, and a picture start in
        the first cycle after the response of the ``RUN`` write.
    * - DR-19

@@ -263,7 +263,7 @@ is at most 1.25 times the ``fabric_clk`` period (0.4 times at the rated
 clocks). The slave's eight fabric cycles of settle after a reset must cover
 the acknowledge of an abandoned request, and the core's four cycles of
 request low after its own reset must end before the first request that the
-slave launches after ``F+2``. Both allow each synchronizer stage one extra
+slave launches after ``F+3``. Both allow each synchronizer stage one extra
 cycle to resolve. The throughput figures need the rated ``core_clk``. Each clock has its own tree inside
 the block, and the timing models carry its insertion delay in their arcs.
 On the routed database of release_4 the slow-corner insertion on

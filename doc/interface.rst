@@ -350,16 +350,15 @@ all of them within 28 cycles of that beat.
 Resets
 ------
 
-``core_rst_n`` is asserted asynchronously and passes a two-stage
-synchronizer on each clock. A ``core_rst_n`` pulse of any width resets the
-core, provided that it meets the minimum pulse width that the cell library
-gives the first stage's reset pin (30 ps at the slow corner with a sharp edge,
+``core_rst_n`` is asserted asynchronously and passes a reset synchronizer on
+each clock. A ``core_rst_n`` pulse of any width resets the core, provided that
+it meets the minimum pulse width that the cell library gives the
+synchronizer flops' reset pin (30 ps at the slow corner with a sharp edge,
 40 ps at a 40 ps transition). Let ``R`` be the first ``core_clk`` rising edge
-after ``core_rst_n`` falls. The core's registers take the reset at ``R+1``.
-Let ``C`` be the first ``core_clk`` rising edge after ``core_rst_n`` rises
-that is also later than ``R``. The core leaves reset after ``C+1`` and takes
-stream beats from ``C+2``. A fall within a flop's setup window of ``R`` can
-move both ``R+1`` and ``C`` one edge later. A core reset alone:
+after ``core_rst_n`` falls, and ``C`` the first one after it rises. The
+core's registers take the reset at ``R+1``, leave it after ``C+2`` and take
+stream beats from ``C+3``. A fall within a flop's setup window of ``R`` can
+move ``R+1`` one edge later, and a rise within it of ``C`` can move ``C``. A core reset alone:
 
 * drops every block in flight. A beat that the output register takes at
   ``R`` still leaves, and ``out_valid`` is low from ``R+1`` until the first
@@ -376,7 +375,7 @@ move both ``R+1`` and ``C`` one edge later. A core reset alone:
   below
 
 ``RUN`` can be written only once the core is out of reset, by an access at
-``F+2`` or later (below), so no beat is taken before then. Software that finds
+``F+3`` or later (below), so no beat is taken before then. Software that finds
 ``STATUS.CORE_RESET`` set restores ``PICTURE_SIZE``, ``CTU_SIZE``,
 ``VIRTUAL_COLUMNS``, ``VIRTUAL_ROWS`` and the coefficients, requests the swap,
 sets ``RUN`` and clears ``CORE_RESET``.
@@ -398,17 +397,16 @@ alone:
 The slave sees the core reset through the synchronizer on ``fabric_clk``,
 so its view changes only at ``fabric_clk`` edges. Let ``G`` be the first
 ``fabric_clk`` rising edge after ``core_rst_n`` falls, and ``F`` the first
-``fabric_clk`` rising edge after ``core_rst_n`` rises that is also later than
-``G``. The view is low from ``G`` to ``F+1``. An address phase at ``F+2`` or
-later is served as usual, and one from ``G+1`` to ``F+1`` gets ERROR without
-wait states if it needs the core. An access that needs the core and is
-accepted at ``G`` or earlier, but not yet served, ends with ERROR after wait
-states. The slave stops its request when ``core_rst_n`` falls, so the core
-never serves a request that the slave launches after the fall. The core can
-still serve, at ``R``, a request that reached it before the fall. Such an
+one after it rises. The view is low from ``G`` to ``F+2``. An address phase
+at ``F+3`` or later is served as usual, and one from ``G+1`` to ``F+2`` gets
+ERROR without wait states if it needs the core. An access that needs the core
+and is accepted at ``G`` or earlier, but not yet served, ends with ERROR after
+wait states. The slave stops its request when ``core_rst_n`` falls, so the
+core never serves a request that the slave launches after the fall. The core
+can still serve, at ``R``, a request that reached it before the fall. Such an
 access also ends with ERROR, and its effect follows the Simultaneous requests
-table. A fall within a flop's setup window of ``G`` can move ``G`` and ``F``
-one edge later. Reads of ``ID`` and writes of coefficient
+table. A fall within a flop's setup window of ``G`` can move ``G`` one edge
+later, and a rise within it of ``F`` can move ``F``. Reads of ``ID`` and writes of coefficient
 lanes 0 to 2 need no core, so they are served during a core reset.
 
 AHB-Lite slave

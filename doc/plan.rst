@@ -592,18 +592,17 @@ crossings exist, all in ``alf_regs`` and its synchronizers:
      - Held stable from launch to acknowledge, captured under the synchronized
        request or acknowledge
    * - ``core_rst_n`` into the fabric domain
-     - Reset synchronizer on ``fabric_clk``. Its first stage is cleared by
-       ``core_rst_n`` and holds a pulse of any width until the second stage,
-       a plain flop, has taken it, so the slave's view changes only at
-       ``fabric_clk`` edges. The same first stage clears the request flop at
-       once.
+     - Reset synchronizer on ``fabric_clk``, both stages cleared by
+       ``core_rst_n`` and released through them. The second stage clears
+       the request flop at once, and one plain flop after it gives the
+       slave's view, which changes only at ``fabric_clk`` edges.
 
 ``core_rst_n`` is asserted asynchronously. The reset synchronizer on
-``core_clk`` has the same two stages as the one on ``fabric_clk``, so the
-core's reset falls and rises at ``core_clk`` edges, and every register that
-takes it as data or as an enable sees it at the same edge. The core logic
-leaves reset two edges after the release, and the third edge takes the first
-beat. ``ahb_hresetn`` is released by the bus
+``core_clk`` has the same two stages and plain flop as the one on
+``fabric_clk``, so the core's reset falls and rises at ``core_clk`` edges,
+and every register that takes it as data or as an enable sees it at the same
+edge. The core logic leaves reset three edges after the release, and the
+fourth edge takes the first beat. ``ahb_hresetn`` is released by the bus
 synchronously to ``fabric_clk`` and is timed as an AHB-Lite input, so the
 slave takes a transfer in the first cycle after it. Registers reset
 synchronously, because no ASAP7 scan flip-flop has an asynchronous reset,

@@ -47,8 +47,8 @@ module alf_regs (
   logic [31:0]  response_data;
 
   // The slave's view of the core reset changes only at fabric_clk edges. The request is cleared with
-  // the pin, so that a request launched after the pin fell and before the view shows it never reaches
-  // the core.
+  // the pin, so that a request launched after the pin fell, and before the view shows it, never
+  // reaches the core.
   alf_reset_sync u_core_running_sync (
     .clk         (fabric_clk),
     .rst_n_in    (core_rst_n_raw),

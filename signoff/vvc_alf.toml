@@ -60,7 +60,7 @@ reason = "scan flip-flops and chains are added in placement; scan_out is tied lo
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through a two-stage reset synchronizer on core_clk; the slave sees it through a reset synchronizer on fabric_clk, cleared asynchronously and released through two stages"
+reason = "the core reset clears both stages of a reset synchronizer on each clock at once and is released through them; the second stage drives only asynchronous clears (the slave's request flop) and one plain flop, whose output is the reset that the core logic and the slave's state take at clock edges"
 
 [[crossing]]
 scheme = "synchroniser"
