@@ -50,7 +50,7 @@
       "+test=wide",
       "+test=swap",
       "+test=slot_rules,overload",
-      "+test=core_reset,output_hold,core_reset_access",
+      "+test=core_reset,output_hold,core_reset_access,core_reset_slow_fabric",
       "+test=fabric_reset",
       "+test=both_resets",
       "+test=ahb_errors",

@@ -111,6 +111,14 @@ module vvc_alf_tb;
   longint core_edge = 0;
   longint fabric_edge = 0;
 
+  // a test can slow fabric_clk down, which takes fabric_period_next at its next rising edge; each period it has
+  // run at is kept with its first edge and the moment of that edge
+  real fabric_period = FABRIC_PERIOD;
+  real fabric_period_next = FABRIC_PERIOD;
+  longint fabric_segment_edge [$] = '{1};
+  realtime fabric_segment_time [$] = '{FABRIC_PHASE};
+  real fabric_segment_period [$] = '{FABRIC_PERIOD};
+
   // verdict
 
   int failures = 0;
@@ -230,6 +238,10 @@ module vvc_alf_tb;
   // core reset
 
   bit traffic_stop = 1'b0;
+  // moments of the last fall and rise of core_rst_n, from which the edges R, C, G and F of the interface
+  // specification (section Resets) follow
+  realtime core_fall_time = 0.0;
+  realtime core_rise_time = 0.0;
   realtime core_down_time = 1.0e12;
   realtime core_up_time = 1.0e12;
   int traffic_count = 0;
@@ -255,8 +267,18 @@ module vvc_alf_tb;
       return (index - 0.5) * core_period;
     endfunction
 
+    function int fabric_segment_of_edge(longint index);
+      int segment;
+      segment = fabric_segment_edge.size() - 1;
+      while (segment > 0 && fabric_segment_edge[segment] > index)
+        segment--;
+      return segment;
+    endfunction
+
     function realtime fabric_edge_time(longint index);
-      return FABRIC_PHASE + (index - 1) * FABRIC_PERIOD;
+      int segment;
+      segment = fabric_segment_of_edge(index);
+      return fabric_segment_time[segment] + (index - fabric_segment_edge[segment]) * fabric_segment_period[segment];
     endfunction
 
     function longint first_core_edge_after(realtime moment);
@@ -280,8 +302,39 @@ module vvc_alf_tb;
     endtask
 
     function void drive_core_reset(logic level);
+      if (level !== core_reset_level) begin
+        if (level)
+          core_rise_time = $realtime;
+        else
+          core_fall_time = $realtime;
+      end
       core_reset_level = level;
       -> core_reset_change;
+    endfunction
+
+    // edges of the last core reset
+    // R and C are the first core_clk edges after the fall and the rise of core_rst_n, and G and F the first
+    // fabric_clk edges. A pulse between two edges gives C = R or F = G. The output register still takes a beat
+    // at R, the core's registers take the reset at R+1 and leave it after C+2, beats are taken from C+3, and the
+    // slave's view is low from G to F+2. The bench keeps every fall and rise away from the clock edges.
+    function longint reset_r_edge();
+      return first_core_edge_after(core_fall_time);
+    endfunction
+
+    function longint reset_c_edge_for(realtime rise);
+      return first_core_edge_after(rise);
+    endfunction
+
+    function longint reset_c_edge();
+      return reset_c_edge_for(core_rise_time);
+    endfunction
+
+    function longint reset_g_edge();
+      return fabric_edge_after(core_fall_time);
+    endfunction
+
+    function longint reset_f_edge();
+      return fabric_edge_after(core_rise_time);
     endfunction
 
     // verdict
@@ -615,7 +668,7 @@ module vvc_alf_tb;
         fail($sformatf("%slane-3 write of word %0d was not answered with ERROR", what, word));
       else
         note($sformatf("%slane 3 refused %0d fabric cycles after its address phase", what,
-                       int'((transfer_end_time[slot] - transfer_accept_time[slot]) / FABRIC_PERIOD + 0.5)));
+                       int'((transfer_end_time[slot] - transfer_accept_time[slot]) / fabric_period + 0.5)));
     endtask
 
     // test cases
@@ -1254,18 +1307,18 @@ module vvc_alf_tb;
 
     // first transfer after each reset, and the reset values
 
-    // picture starts at R and R+2 and an 8x8 picture from R+4, all to be ignored without RUN, would break the
-    // spacing and leave outputs if taken
+    // picture starts at C to C+2, in reset, and at C+3, the first edge that takes beats, and an 8x8 picture from
+    // C+5, all to be ignored without RUN, would break the spacing and leave outputs if taken
     function void beats_at_release(realtime release_time);
       longint first_edge;
       logic [31:0] side;
-      first_edge = first_core_edge_after(release_time);
+      first_edge = reset_c_edge_for(release_time);
       side = random_side(bypass_side);
       stream_cut(first_edge);
-      stream_push(first_edge, bypass_beat(side, 1'b1));
-      stream_push(first_edge + 2, bypass_beat(side, 1'b1));
+      for (int k = 0; k < 4; k++)
+        stream_push(first_edge + k, bypass_beat(side, 1'b1));
       for (int n = 0; n < 4; n++)
-        stream_push(first_edge + 4 + longint'(SLOT * n), bypass_beat(side, n == 0));
+        stream_push(first_edge + 5 + longint'(SLOT * n), bypass_beat(side, n == 0));
     endfunction
 
     task reset_all(bit run = 1'b1, bit release_beats = 1'b0);
@@ -1275,7 +1328,7 @@ module vvc_alf_tb;
       arm_watchdog(20000.0);
       repeat (3) @(negedge fabric_clk);
       if (release_beats)
-        beats_at_release($realtime + FABRIC_PERIOD + 0.3);
+        beats_at_release($realtime + fabric_period + 0.3);
       @(negedge fabric_clk);
       core_judged = 1'b1;
       fabric_judged = 1'b1;
@@ -2043,8 +2096,16 @@ module vvc_alf_tb;
         if (in_reset)
           traffic_served++;
       end else if (in_reset) begin
+        // an address phase at G finds the view still high and ends with ERROR after wait states, one from G+1
+        // to F+2 gets ERROR without wait states
         if (!transfer_error[slot])
           fail($sformatf("core_reset: %s while the core is in reset was not refused", transfer_name(id)));
+        else if (same_moment(accept, fabric_edge_time(reset_g_edge())) && transfer_waits[slot] == 0)
+          fail($sformatf("core_reset: %s with its address phase at G got ERROR without a wait state",
+                         transfer_name(id)));
+        else if (!same_moment(accept, fabric_edge_time(reset_g_edge())) && transfer_waits[slot] != 0)
+          fail($sformatf("core_reset: %s with its address phase after G took %0d wait states before ERROR",
+                         transfer_name(id), transfer_waits[slot]));
         traffic_refused++;
       end else if (transfer_write[slot] && transfer_address[slot] >= COEF_BASE && accept < core_down_time) begin
         // the swap requested before the reset is still pending, so lane 3 is refused however the reset meets it
@@ -2055,6 +2116,9 @@ module vvc_alf_tb;
         if (transfer_error[slot])
           fail($sformatf("core_reset: %s got ERROR with the core running", transfer_name(id)));
       end else if (transfer_error[slot]) begin
+        // accepted before the fall: the reset falls during the access, so any ERROR comes after wait states
+        if (transfer_waits[slot] == 0)
+          fail($sformatf("core_reset: %s met by the reset got ERROR without a wait state", transfer_name(id)));
         traffic_refused++;
       end
     endfunction
@@ -2140,6 +2204,7 @@ module vvc_alf_tb;
       logic [31:0] side;
       int middle;
       int id_idle;
+      int id_identifier;
       int id_write;
       int id_read;
       int id;
@@ -2193,7 +2258,10 @@ module vvc_alf_tb;
           #(core_period * 0.7);
           drive_core_reset(1'b0);
           core_down_time = $realtime;
-          expect_cut(reset_edge);
+          if (reset_r_edge() != reset_edge)
+            abort("bench: the core reset missed its edge R");
+          // the output register takes its reset at R+1, so outputs due up to R+1 still leave
+          expect_cut(reset_edge + 1);
           if (observed_count == 0)
             fail("bench: the core reset came before any output");
           repeat (150) @(posedge core_clk);
@@ -2201,39 +2269,49 @@ module vvc_alf_tb;
         end
       join
 
-      // picture starts at R and R+2, then the whole case in the reset configuration, none of them taken without RUN
+      // picture starts at C to C+3, then the whole case in the reset configuration, none of them taken without RUN
       release_edge = fabric_edge + 4;
       release_time = fabric_edge_time(release_edge) + 0.3;
-      first_edge = first_core_edge_after(release_time);
+      first_edge = reset_c_edge_for(release_time);
       stream_cut(first_edge);
-      stream_push(first_edge, bypass_beat(side, 1'b1));
-      stream_push(first_edge + 2, bypass_beat(side, 1'b1));
+      for (int k = 0; k < 4; k++)
+        stream_push(first_edge + k, bypass_beat(side, 1'b1));
       source_from_case();
-      push_source(first_edge + 4);
+      push_source(first_edge + 5);
       play_origin = first_edge;
       observed_count = 0;
       edge_only_count = 0;
 
-      // address phases at F and F+2 after the release
+      // address phases at F, F+2 for ID and F+3 after the release
       wait_fabric_edge(release_edge);
       id_write = ahb_issue(PICTURE_SIZE_REG, 1'b1, 32'h0005_0006);
+      id_identifier = ahb_issue(ID_REG, 1'b0, '0);
       id_read = ahb_issue(PICTURE_SIZE_REG, 1'b0, '0);
       #(0.3);
       drive_core_reset(1'b1);
-      core_up_time = fabric_edge_time(release_edge + 3);
+      if (reset_c_edge() != first_edge)
+        abort("bench: the release missed its edge C");
+      core_up_time = fabric_edge_time(reset_f_edge() + 3);
       ahb_wait(id_read);
-      if (transfer_accept_time[tslot(id_write)] - fabric_edge_time(release_edge + 1) > 0.01 ||
-          transfer_accept_time[tslot(id_read)] - fabric_edge_time(release_edge + 3) > 0.01)
-        abort("bench: address phases missed F and F+2");
+      if (!same_moment(transfer_accept_time[tslot(id_write)], fabric_edge_time(reset_f_edge())) ||
+          !same_moment(transfer_accept_time[tslot(id_identifier)], fabric_edge_time(reset_f_edge() + 2)) ||
+          !same_moment(transfer_accept_time[tslot(id_read)], fabric_edge_time(reset_f_edge() + 3)))
+        abort("bench: address phases missed F, F+2 and F+3");
       if (!transfer_error[tslot(id_write)])
         fail("core_reset: an address phase at F was served");
-      check_okay(id_read, "core_reset: address phase at F+2: ");
+      else if (transfer_waits[tslot(id_write)] != 0)
+        fail($sformatf("core_reset: an address phase at F took %0d wait states before ERROR",
+                       transfer_waits[tslot(id_write)]));
+      check_okay(id_identifier, "core_reset: ID at F+2: ");
+      if (transfer_rdata[tslot(id_identifier)] !== ID_VALUE)
+        fail($sformatf("core_reset: ID reads %h at F+2", transfer_rdata[tslot(id_identifier)]));
+      check_okay(id_read, "core_reset: address phase at F+3: ");
       if (transfer_rdata[tslot(id_read)] !== 32'h0)
         fail($sformatf("core_reset: PICTURE_SIZE reads %h after the reset", transfer_rdata[tslot(id_read)]));
       wait_outputs(64);
       active_bank = 0;
       note($sformatf("core_reset: %0d accesses around the reset, %0d refused, %0d served in it, %0d outputs of %0d beats without RUN",
-                     traffic_count, traffic_refused, traffic_served, observed_count, source_count + 2));
+                     traffic_count, traffic_refused, traffic_served, observed_count, source_count + 4));
       if (traffic_refused == 0 || traffic_served == 0)
         fail("core_reset: the reset saw no refused access or no served one");
       reg_expect(STATUS_REG, CORE_RESET, '1, "core_reset: after reset: ");
@@ -2260,7 +2338,7 @@ module vvc_alf_tb;
       middle = expect_count / 2;
       quiet_edge = origin + longint'(expect_lines[middle][303:272]) + 1;
 
-      // the pulse covers one fabric edge and no core edge, so the slave sees it and F is the next fabric edge
+      // the pulse covers one fabric edge G and no core edge, so that C = R and F = G+1
       pulse_fabric_edge = fabric_edge + 1;
       while (fabric_edge_time(pulse_fabric_edge) - PULSE_LEAD <= core_edge_time(quiet_edge) ||
              first_core_edge_after(fabric_edge_time(pulse_fabric_edge) - PULSE_LEAD) !=
@@ -2271,21 +2349,33 @@ module vvc_alf_tb;
         abort("bench: no quiet edge for the short core reset");
       wait_fabric_edge(pulse_fabric_edge - 1);
       #(fabric_edge_time(pulse_fabric_edge) - PULSE_LEAD - $realtime);
-      expect_cut(pulse_edge);
       drive_core_reset(1'b0);
+      // the output register takes its reset at R+1, so outputs due up to R+1 still leave
+      expect_cut(pulse_edge + 1);
       #(PULSE_LEAD + PULSE_TAIL);
       drive_core_reset(1'b1);
+      if (reset_r_edge() != pulse_edge || reset_c_edge() != pulse_edge ||
+          reset_g_edge() != pulse_fabric_edge || reset_f_edge() != pulse_fabric_edge + 1)
+        abort("bench: the short core reset missed its edges R, C, G and F");
 
-      // address phases at F and, after its ERROR, at F+3
+      // address phases at F, at F+2 for ID and at F+3
       id_write = ahb_issue(PICTURE_SIZE_REG, 1'b1, 32'h0005_0006);
+      id_identifier = ahb_issue(ID_REG, 1'b0, '0);
       id_read = ahb_issue(PICTURE_SIZE_REG, 1'b0, '0);
       ahb_wait(id_read);
-      if (!same_moment(transfer_accept_time[tslot(id_write)], fabric_edge_time(pulse_fabric_edge + 1)) ||
-          transfer_accept_time[tslot(id_read)] < fabric_edge_time(pulse_fabric_edge + 3) - 0.01)
-        abort("bench: address phases missed F and F+2 or later after the short pulse");
+      if (!same_moment(transfer_accept_time[tslot(id_write)], fabric_edge_time(reset_f_edge())) ||
+          !same_moment(transfer_accept_time[tslot(id_identifier)], fabric_edge_time(reset_f_edge() + 2)) ||
+          !same_moment(transfer_accept_time[tslot(id_read)], fabric_edge_time(reset_f_edge() + 3)))
+        abort("bench: address phases missed F, F+2 and F+3 after the short pulse");
       if (!transfer_error[tslot(id_write)])
         fail("core_reset: short pulse: an address phase at F was served");
-      check_okay(id_read, "core_reset: short pulse: after F+2: ");
+      else if (transfer_waits[tslot(id_write)] != 0)
+        fail($sformatf("core_reset: short pulse: an address phase at F took %0d wait states before ERROR",
+                       transfer_waits[tslot(id_write)]));
+      check_okay(id_identifier, "core_reset: short pulse: ID at F+2: ");
+      if (transfer_rdata[tslot(id_identifier)] !== ID_VALUE)
+        fail($sformatf("core_reset: short pulse: ID reads %h at F+2", transfer_rdata[tslot(id_identifier)]));
+      check_okay(id_read, "core_reset: short pulse: address phase at F+3: ");
       if (transfer_rdata[tslot(id_read)] !== 32'h0)
         fail($sformatf("core_reset: short pulse: PICTURE_SIZE reads %h", transfer_rdata[tslot(id_read)]));
 
@@ -2302,7 +2392,7 @@ module vvc_alf_tb;
       reg_expect(VIRTUAL_COLUMNS_REG, 32'h0, '1, "core_reset: short pulse: ");
       reg_expect(VIRTUAL_ROWS_REG, 32'h0, '1, "core_reset: short pulse: ");
 
-      // an address phase at F+1, after a reset that also loses the virtual boundaries
+      // address phases at F+1 and F+3, after a reset that also loses the virtual boundaries
       reg_write(VIRTUAL_COLUMNS_REG, 32'h0000_0401, "core_reset: ");
       reg_write(VIRTUAL_ROWS_REG, 32'h0000_0802, "core_reset: ");
       drive_core_reset(1'b0);
@@ -2315,17 +2405,23 @@ module vvc_alf_tb;
       #(0.3);
       drive_core_reset(1'b1);
       ahb_wait(id_read);
-      if (transfer_accept_time[tslot(id_write)] - fabric_edge_time(release_edge + 2) > 0.01)
-        abort("bench: address phase missed F+1");
+      if (!same_moment(transfer_accept_time[tslot(id_write)], fabric_edge_time(reset_f_edge() + 1)) ||
+          !same_moment(transfer_accept_time[tslot(id_read)], fabric_edge_time(reset_f_edge() + 3)))
+        abort("bench: address phases missed F+1 and F+3");
       if (transfer_error[tslot(id_idle)] || transfer_waits[tslot(id_idle)] != 0)
         fail("core_reset: an IDLE transfer was not given a zero-wait OKAY");
       if (!transfer_error[tslot(id_write)])
         fail("core_reset: an address phase at F+1 was served");
-      check_okay(id_read, "core_reset: after F+1: ");
+      else if (transfer_waits[tslot(id_write)] != 0)
+        fail($sformatf("core_reset: an address phase at F+1 took %0d wait states before ERROR",
+                       transfer_waits[tslot(id_write)]));
+      check_okay(id_read, "core_reset: address phase at F+3: ");
       if (transfer_rdata[tslot(id_read)] !== 32'h0)
         fail("core_reset: a write at F+1 changed PICTURE_SIZE");
 
-      // accesses that wait for the core when its reset falls end with ERROR or complete
+      // accesses that wait for the core when its reset falls end with ERROR after wait states or complete. The
+      // request passes two core_clk flops, so the core can serve it at the third core edge after the address
+      // phase at the earliest; a reset with R no later than that edge leaves ERROR as the only outcome.
       for (int delay = 0; delay < 6; delay++) begin
         reg_write(PICTURE_SIZE_REG, 32'h0003_0004, "core_reset: ");
         id = ahb_issue(PICTURE_SIZE_REG, 1'(delay % 2), 32'h0007_0008);
@@ -2337,6 +2433,13 @@ module vvc_alf_tb;
           fail("core_reset: an access waiting for the core got no response");
         else if (!transfer_error[tslot(id)] && delay % 2 == 0 && transfer_rdata[tslot(id)] !== 32'h0003_0004)
           fail("core_reset: a read completed over the reset with a wrong value");
+        else if (transfer_error[tslot(id)] && transfer_waits[tslot(id)] == 0)
+          fail($sformatf("core_reset: %s met by a reset %.1f ns after its address phase got ERROR without a wait state",
+                         transfer_name(id), 0.2 + 0.9 * delay));
+        else if (!transfer_error[tslot(id)] &&
+                 reset_r_edge() - first_core_edge_after(transfer_accept_time[tslot(id)]) <= 2)
+          fail($sformatf("core_reset: %s completed with OKAY though the reset fell %.1f ns after its address phase",
+                         transfer_name(id), 0.2 + 0.9 * delay));
         repeat (10) @(posedge core_clk);
         #(0.3);
         drive_core_reset(1'b1);
@@ -2731,7 +2834,10 @@ module vvc_alf_tb;
       #(core_period * 0.7);
       drive_core_reset(1'b0);
       bus_reset = 1'b1;
-      expect_cut(reset_edge);
+      if (reset_r_edge() != reset_edge)
+        abort("bench: the core reset missed its edge R");
+      // the output register takes its reset at R+1, so outputs due up to R+1 still leave
+      expect_cut(reset_edge + 1);
       stream_cut(reset_edge + 8);
       reset_all(1'b0, 1'b1);
       restore_and_run("both_resets: restored: ", 1'b0);
@@ -2851,11 +2957,15 @@ module vvc_alf_tb;
 
     // out_data through a core reset that meets an output register load
 
-    // The reset falls lead ns into the cycle before edge E1, at which the output register would take the next
-    // block's beat, due at E1+1. The rest of the picture is ignored, as RUN is cleared.
-    task output_across_reset(real lead, string what);
+    // E1 is the edge at which the output register would take the next block's beat, due at E1+1. When the reset
+    // falls lead ns into the cycle before E1-1, R = E1-1 and the output register takes its reset at E1, the very
+    // edge of the load: out_valid must be low and out_data must hold the beat that left last from E1+1 on. When it
+    // falls in the cycle before E1 (leaves), R = E1: the beat taken at E1 still leaves at E1+1, and out_valid must
+    // be low and out_data hold that beat from E1+2 on. The rest of the picture is ignored, as RUN is cleared.
+    task output_across_reset(real lead, bit leaves, string what);
       longint origin;
       longint load_edge;
+      longint edge_r;
       logic [271:0] last_beat;
       int next;
       int held;
@@ -2866,23 +2976,32 @@ module vvc_alf_tb;
       push_case_outputs(origin);
       next = expect_count / 2;
       load_edge = origin + longint'(expect_lines[next + 1][303:272]) - 1;
-      wait_core_edge(load_edge - 1);
+      edge_r = leaves ? load_edge : load_edge - 1;
+      if (longint'(expect_lines[next][303:272]) + origin > edge_r - 2)
+        abort("bench: no quiet edge before the core reset");
+      wait_core_edge(edge_r - 1);
       #(core_period * lead);
       drive_core_reset(1'b0);
-      expect_cut(load_edge);
+      if (reset_r_edge() != edge_r)
+        abort("bench: the core reset missed its edge R");
+      // outputs due up to R+1 still leave
+      expect_cut(edge_r + 1);
       active_bank = 0;
       if (observed_count != next)
         abort($sformatf("bench: %0d outputs left before the reset, expected %0d", observed_count, next));
+      // the output check reports a beat taken at R that does not leave at R+1
+      if (leaves)
+        wait_core_edge(edge_r + 1);
       last_beat = observed_data[observed_count - 1];
 
       held = 0;
       changed = 1'b0;
       while (core_edge < load_edge + 40) begin
         @(negedge core_clk);
-        if (core_edge + 1 > load_edge && !changed) begin
+        if (core_edge + 1 > edge_r + 1 && !changed) begin
           if (out_valid !== 1'b0 || out_data !== last_beat) begin
-            fail($sformatf("%sat edge %0d (E1+%0d), out_valid is %b and out_data %s the beat that left last",
-                           what, core_edge + 1 - origin, core_edge + 1 - load_edge, out_valid,
+            fail($sformatf("%sat edge %0d (R+%0d), out_valid is %b and out_data %0s the beat that left last",
+                           what, core_edge + 1 - origin, core_edge + 1 - edge_r, out_valid,
                            out_data === last_beat ? "still holds" : "no longer holds"));
             changed = 1'b1;
           end
@@ -2893,8 +3012,9 @@ module vvc_alf_tb;
       wait_outputs(64);
       if (!changed && out_data !== last_beat)
         fail({what, "out_data changed after the core reset, with RUN cleared"});
-      note($sformatf("%sreset %.1f ns into the cycle before edge %0d, %0d of %0d outputs left, out_data checked at %0d edges",
-                     what, lead, load_edge - origin, observed_count, expect_count, held));
+      note($sformatf("%sreset %.1f ns into the cycle before edge %0d (R), the load at %0d %0s, %0d of %0d outputs left, out_data checked at %0d edges",
+                     what, lead, edge_r - origin, load_edge - origin, leaves ? "left" : "stopped", observed_count,
+                     expect_count, held));
     endtask
 
     task run_output_hold();
@@ -2903,19 +3023,32 @@ module vvc_alf_tb;
       source_from_case();
       configuration_from_case();
       check_case_against_model();
-      arm_watchdog(case_span(100000.0));
+      arm_watchdog(case_span(150000.0));
       program_case(1'b0, 1'b1, 1'b1, 1'b1);
-      output_across_reset(0.3, "output_hold: ");
+      output_across_reset(0.3, 1'b0, "output_hold: ");
       restore_and_run("output_hold: restored: ", 1'b0);
-      output_across_reset(0.8, "output_hold: ");
+      output_across_reset(0.8, 1'b0, "output_hold: ");
+      restore_and_run("output_hold: restored: ", 1'b0);
+      output_across_reset(0.5, 1'b1, "output_hold: ");
       restore_and_run("output_hold: restored: ", 1'b0);
     endtask
 
     // core reset during an access
 
+    function int fabric_segment_at(realtime moment);
+      int segment;
+      segment = fabric_segment_time.size() - 1;
+      while (segment > 0 && fabric_segment_time[segment] > moment + 0.01)
+        segment--;
+      return segment;
+    endfunction
+
     function longint fabric_edge_after(realtime moment);
       longint index;
-      index = longint'($floor((moment - FABRIC_PHASE) / FABRIC_PERIOD)) + 1;
+      int segment;
+      segment = fabric_segment_at(moment);
+      index = fabric_segment_edge[segment] +
+              longint'($floor((moment - fabric_segment_time[segment]) / fabric_segment_period[segment])) + 1;
       while (index > 1 && fabric_edge_time(index - 1) > moment)
         index--;
       while (fabric_edge_time(index) <= moment)
@@ -2925,7 +3058,10 @@ module vvc_alf_tb;
 
     // the conversion rounds to the nearest edge
     function longint fabric_edge_at(realtime moment);
-      return longint'((moment - FABRIC_PHASE) / FABRIC_PERIOD) + 1;
+      int segment;
+      segment = fabric_segment_at(moment);
+      return fabric_segment_edge[segment] +
+             longint'((moment - fabric_segment_time[segment]) / fabric_segment_period[segment]);
     endfunction
 
     // a fabric edge at least two ahead with more than half a core cycle to the next core edge, so that a
@@ -2938,20 +3074,30 @@ module vvc_alf_tb;
       return index;
     endfunction
 
+    // an access that needs the core and is accepted at G or earlier ends with ERROR after wait states, one with
+    // its address phase from G+1 to F+2 with ERROR without wait states
     function void expect_refused(int id, string what);
       int slot;
+      bit after_g;
       slot = tslot(id);
+      after_g = transfer_accept_time[slot] > fabric_edge_time(reset_g_edge()) + 0.01;
       if (transfer_lost[slot])
         fail($sformatf("%s%s got no response", what, transfer_name(id)));
       else if (!transfer_error[slot])
         fail($sformatf("%s%s ended with OKAY%s", what, transfer_name(id),
                        transfer_write[slot] ? "" : $sformatf(" and returned %h", transfer_rdata[slot])));
+      else if (!after_g && transfer_waits[slot] == 0)
+        fail($sformatf("%s%s accepted at G or earlier got ERROR without a wait state", what, transfer_name(id)));
+      else if (after_g && transfer_waits[slot] != 0)
+        fail($sformatf("%s%s with its address phase after G took %0d wait states before ERROR", what,
+                       transfer_name(id), transfer_waits[slot]));
       else
         accesses_refused++;
     endfunction
 
-    // STATUS polled until it answers OKAY, which it must from an address phase at F+2
-    task poll_after_reset(longint first_edge, string what);
+    // STATUS polled until it answers OKAY, which it must from an address phase at F+3, and refused without wait
+    // states before; the first poll can already be on the bus (first_id)
+    task poll_after_reset(int first_id, string what);
       longint index;
       int id;
       int slot;
@@ -2959,14 +3105,17 @@ module vvc_alf_tb;
       bit served;
       served = 1'b0;
       for (polls = 0; polls < 40 && !served; polls++) begin
-        id = ahb_issue(STATUS_REG, 1'b0, '0);
+        id = polls == 0 && first_id >= 0 ? first_id : ahb_issue(STATUS_REG, 1'b0, '0);
         ahb_wait(id);
         slot = tslot(id);
-        index = fabric_edge_at(transfer_accept_time[slot]) - first_edge;
-        if (index < 2 && !transfer_error[slot])
+        index = fabric_edge_at(transfer_accept_time[slot]) - reset_f_edge();
+        if (index < 3 && !transfer_error[slot])
           fail($sformatf("%sa STATUS read with its address phase at F%s%0d was not refused", what,
                          index < 0 ? "-" : "+", index < 0 ? -index : index));
-        if (index >= 2 && (transfer_lost[slot] || transfer_error[slot]))
+        if (index < 3 && transfer_error[slot] && transfer_waits[slot] != 0)
+          fail($sformatf("%sa STATUS read with its address phase at F%s%0d took %0d wait states before ERROR", what,
+                         index < 0 ? "-" : "+", index < 0 ? -index : index, transfer_waits[slot]));
+        if (index >= 3 && (transfer_lost[slot] || transfer_error[slot]))
           fail($sformatf("%sa STATUS read with its address phase at F+%0d was refused", what, index));
         if (transfer_error[slot])
           polls_refused++;
@@ -2986,12 +3135,14 @@ module vvc_alf_tb;
       reg_expect(VIRTUAL_COLUMNS_REG, 32'h0, '1, what);
     endtask
 
-    // An access to VIRTUAL_COLUMNS has its address phase at fabric edge A, and core_rst_n falls 0.3 ns later,
-    // before the next core edge, and rises low_time after that.
+    // An access to VIRTUAL_COLUMNS has its address phase at fabric edge A = G-1, and core_rst_n falls 0.3 ns
+    // later, before the next core edge, and rises low_time after that. The first STATUS poll waits on the bus
+    // behind the access, so that it comes at A+4. That is F+3 for a rise before A+1, F+2 for one before A+2 and
+    // F+1 for a later one.
     task access_across_reset(bit write, real low_time, string what);
       longint access_edge;
-      longint first_edge;
       int id;
+      int id_poll;
 
       ahb_wait_idle();
       if (!write)
@@ -3006,47 +3157,53 @@ module vvc_alf_tb;
       drive_core_reset(1'b0);
       #(low_time);
       drive_core_reset(1'b1);
-      first_edge = fabric_edge_after($realtime);
+      if (reset_g_edge() != access_edge + 1)
+        abort("bench: the core reset did not fall before G = A+1");
+      id_poll = ahb_issue(STATUS_REG, 1'b0, '0);
       ahb_wait(id);
       expect_refused(id, what);
-      poll_after_reset(first_edge, what);
+      poll_after_reset(id_poll, what);
     endtask
 
-    // A pulse between fabric edges A and F = A+1. Accesses at F and F+1 that need the core are refused, and one
-    // at F+2 or later is served.
-    task pulse_before_access(bit identifier_first, string what);
+    // A pulse between fabric edges A and A+1 reaches the slave with G = F = A+1. After reads_first reads of ID,
+    // which need no core, a write of VIRTUAL_COLUMNS has its address phase at G (refused after wait states) or
+    // at F+1 or F+2 (refused without wait states), and a read after it at F+3 or later must be served.
+    task pulse_before_access(int reads_first, string what);
       longint pulse_edge;
-      int id_identifier;
+      int id_identifier [2];
       int id_write;
       int id_read;
 
       ahb_wait_idle();
       pulse_edge = late_fabric_edge();
       wait_fabric_edge(pulse_edge);
-      if (identifier_first)
-        id_identifier = ahb_issue(ID_REG, 1'b0, '0);
+      for (int i = 0; i < reads_first; i++)
+        id_identifier[i] = ahb_issue(ID_REG, 1'b0, '0);
       id_write = ahb_issue(VIRTUAL_COLUMNS_REG, 1'b1, 32'h2AA);
       id_read = ahb_issue(VIRTUAL_COLUMNS_REG, 1'b0, '0);
       #(0.3);
       drive_core_reset(1'b0);
       #(1.2);
       drive_core_reset(1'b1);
-      if (fabric_edge_after($realtime) != pulse_edge + 1)
+      if (reset_g_edge() != pulse_edge + 1 || reset_f_edge() != pulse_edge + 1)
         abort("bench: the core reset pulse did not fall between two fabric edges");
       ahb_wait(id_read);
-      if (!same_moment(transfer_accept_time[tslot(id_write)], fabric_edge_time(pulse_edge + (identifier_first ? 2 : 1))))
+      if (!same_moment(transfer_accept_time[tslot(id_write)], fabric_edge_time(reset_g_edge() + reads_first)))
         abort("bench: the write missed its address phase after the pulse");
-      if (identifier_first) begin
-        check_okay(id_identifier, what);
-        if (transfer_rdata[tslot(id_identifier)] !== ID_VALUE)
-          fail($sformatf("%sID reads %h", what, transfer_rdata[tslot(id_identifier)]));
+      for (int i = 0; i < reads_first; i++) begin
+        check_okay(id_identifier[i], what);
+        if (transfer_rdata[tslot(id_identifier[i])] !== ID_VALUE)
+          fail($sformatf("%sID reads %h", what, transfer_rdata[tslot(id_identifier[i])]));
       end
       expect_refused(id_write, what);
-      if (fabric_edge_at(transfer_accept_time[tslot(id_read)]) < pulse_edge + 3)
-        abort("bench: the read came before F+2");
-      check_okay(id_read, what);
-      if (transfer_rdata[tslot(id_read)] !== 32'h0)
-        fail($sformatf("%sVIRTUAL_COLUMNS reads %h after a refused write", what, transfer_rdata[tslot(id_read)]));
+      if (fabric_edge_at(transfer_accept_time[tslot(id_read)]) < reset_f_edge() + 3) begin
+        // only after a write that was not kept waiting as it should be
+        expect_refused(id_read, what);
+      end else begin
+        check_okay(id_read, what);
+        if (transfer_rdata[tslot(id_read)] !== 32'h0)
+          fail($sformatf("%sVIRTUAL_COLUMNS reads %h after a refused write", what, transfer_rdata[tslot(id_read)]));
+      end
       reg_expect(STATUS_REG, CORE_RESET, '1, what);
     endtask
 
@@ -3060,11 +3217,99 @@ module vvc_alf_tb;
       end
       access_across_reset(1'b1, 1.2, "core_reset_access: write, pulse between fabric edges: ");
       access_across_reset(1'b0, 1.2, "core_reset_access: read, pulse between fabric edges: ");
-      pulse_before_access(1'b0, "core_reset_access: pulse, write at F: ");
-      pulse_before_access(1'b1, "core_reset_access: pulse, write at F+1: ");
+      pulse_before_access(0, "core_reset_access: pulse, write at G: ");
+      pulse_before_access(1, "core_reset_access: pulse, write at F+1: ");
+      pulse_before_access(2, "core_reset_access: pulse, write at F+2: ");
       reg_expect(ID_REG, ID_VALUE);
       note($sformatf("core_reset_access: %0d accesses refused across core resets of 1.2 to 6.0 ns, %0d STATUS polls refused, the first served at F+%0d to F+%0d",
                      accesses_refused, polls_refused, earliest_served, latest_served));
+    endtask
+
+    // core reset with a slow fabric clock
+
+    function bit clear_of_edges(realtime moment);
+      longint core_index;
+      longint fabric_index;
+      core_index = first_core_edge_after(moment);
+      fabric_index = fabric_edge_after(moment);
+      return core_edge_time(core_index) - moment >= 0.15 && moment - core_edge_time(core_index - 1) >= 0.15 &&
+             fabric_edge_time(fabric_index) - moment >= 0.15 &&
+             (fabric_index == 1 || moment - fabric_edge_time(fabric_index - 1) >= 0.15);
+    endfunction
+
+    // the bus is idle, so that no transfer spans two periods
+    task set_fabric_period(real period);
+      ahb_wait_idle();
+      fabric_period_next = period;
+      for (int n = 0; n < 2 && fabric_period != period; n++)
+        @(posedge fabric_clk);
+      if (fabric_period != period)
+        abort("bench: fabric_clk did not take its new period");
+    endtask
+
+    // the slave launches the request of a VIRTUAL_COLUMNS write at fabric edge G, and core_rst_n falls about
+    // lead ns before G and rises width ns later. The view still shows the core running at G, and with a slow
+    // fabric_clk the core can be out of reset and ready before the request reaches it. Only the clear of the
+    // request at the pin then keeps the write from landing after the reset.
+    task launch_across_reset(real lead, real width, string what);
+      longint launch_edge;
+      realtime fall;
+      int id;
+      int id_poll;
+
+      reg_write(VIRTUAL_COLUMNS_REG, 32'h155, what);
+      reg_write(STATUS_REG, CORE_RESET, what);
+      reg_expect(STATUS_REG, 32'h0, '1, what);
+      launch_edge = fabric_edge + 5;
+      fall = fabric_edge_time(launch_edge) - lead;
+      while (!clear_of_edges(fall) || !clear_of_edges(fall + width))
+        fall -= 0.05;
+      if (fall < fabric_edge_time(launch_edge - 1) + 0.15)
+        abort("bench: no moment for the core reset between G-1 and G");
+
+      // address phase at G-2, so that the slave launches the request at G
+      wait_fabric_edge(launch_edge - 3);
+      id = ahb_issue(VIRTUAL_COLUMNS_REG, 1'b1, 32'h2AA);
+      #(fall - $realtime);
+      drive_core_reset(1'b0);
+      #(width);
+      drive_core_reset(1'b1);
+      if (reset_g_edge() != launch_edge)
+        abort("bench: the core reset did not fall between G-1 and G");
+      id_poll = ahb_issue(STATUS_REG, 1'b0, '0);
+      ahb_wait(id);
+      if (!same_moment(transfer_accept_time[tslot(id)], fabric_edge_time(launch_edge - 2)))
+        abort("bench: the write missed its address phase at G-2");
+      expect_refused(id, what);
+      poll_after_reset(id_poll, what);
+    endtask
+
+    task run_core_reset_slow_fabric();
+      real periods [2] = '{10.0, 20.0};
+      real widths [3] = '{0.2, 0.6, 3.0};
+      int cases;
+      reset_all();
+      arm_watchdog(250000.0);
+      accesses_refused = 0;
+      polls_refused = 0;
+      earliest_served = 1000;
+      latest_served = 0;
+      cases = 0;
+      foreach (periods[p]) begin
+        set_fabric_period(periods[p]);
+        for (int k = 0; 0.3 + 1.3 * k < periods[p] - 0.8; k++) begin
+          foreach (widths[w]) begin
+            launch_across_reset(0.3 + 1.3 * k, widths[w],
+                                $sformatf("core_reset_slow_fabric: fabric_clk %.0f ns, reset %.1f ns before G for %.1f ns: ",
+                                          periods[p], 0.3 + 1.3 * k, widths[w]));
+            cases++;
+          end
+        end
+      end
+      set_fabric_period(FABRIC_PERIOD);
+      reg_expect(ID_REG, ID_VALUE);
+      note($sformatf("core_reset_slow_fabric: %0d core resets around a launch at G, %0d writes refused, %0d STATUS polls refused, the first served at F+%0d to F+%0d",
+                     cases, accesses_refused, polls_refused, earliest_served, latest_served));
     endtask
 
   endclass
@@ -3092,11 +3337,17 @@ module vvc_alf_tb;
   initial begin
     #(FABRIC_PHASE);
     forever begin
+      if (fabric_period_next != fabric_period) begin
+        fabric_period = fabric_period_next;
+        fabric_segment_edge.push_back(fabric_edge + 1);
+        fabric_segment_time.push_back($realtime);
+        fabric_segment_period.push_back(fabric_period);
+      end
       fabric_clk = 1'b1;
       fabric_edge = fabric_edge + 1;
-      #(FABRIC_PERIOD / 2.0);
+      #(fabric_period / 2.0);
       fabric_clk = 1'b0;
-      #(FABRIC_PERIOD / 2.0);
+      #(fabric_period / 2.0);
     end
   end
 
@@ -3193,7 +3444,7 @@ module vvc_alf_tb;
         drive_idle();
       end else begin
         if (!ahb_hresetn)
-          bus_release_time = $realtime + FABRIC_PERIOD / 2.0;
+          bus_release_time = $realtime + fabric_period / 2.0;
         ahb_hresetn = 1'b1;
         if (address_id < 0 && transfers_presented < transfers_issued &&
             !(transfer_hold[bench.tslot(transfers_presented)] > 0 && data_id >= 0)) begin
@@ -3211,7 +3462,7 @@ module vvc_alf_tb;
         else
           ahb_hwdata = $urandom;
 
-        #(FABRIC_PERIOD / 2.0 - SAMPLE_LEAD);
+        #(fabric_period / 2.0 - SAMPLE_LEAD);
         ready = ahb_hreadyout;
         response = ahb_hresp;
         read_data = ahb_hrdata;
@@ -3277,8 +3528,10 @@ module vvc_alf_tb;
                    (ahb_hresp && !ahb_hreadyout) |=> (ahb_hresp && ahb_hreadyout))
     else bench.fail("ERROR response without its second cycle");
 
+  // core_rst_n sampled low at three edges in a row, the first of them R: out_valid is the value after R+1 or
+  // later, when the output register has taken the reset; a beat that it took at R is still valid until R+1
   assert property (@(posedge core_clk) disable iff (!core_judged)
-                   (!core_rst_n && $past(!core_rst_n)) |-> !out_valid)
+                   (!core_rst_n && $past(!core_rst_n) && $past(!core_rst_n, 2)) |-> !out_valid)
     else bench.fail("out_valid high during core reset");
 
   // a run can name several tests, separated by commas, which play one after the other
@@ -3314,6 +3567,7 @@ module vvc_alf_tb;
         "overload": bench.run_overload();
         "output_hold": bench.run_output_hold();
         "core_reset_access": bench.run_core_reset_access();
+        "core_reset_slow_fabric": bench.run_core_reset_slow_fabric();
         default: bench.abort($sformatf("unknown test %s", test));
       endcase
     end
