@@ -1,8 +1,8 @@
 SIGNOFF_CONFIG := signoff/vvc_alf.toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: all cases check-cases pin-table model-test bench coverage mutants early fourstate scan-shift ci signoff \
-	check-final scan-shift-final
+.PHONY: all cases check-cases pin-table model-test bench coverage mutants early fourstate reset-sweep scan-shift ci \
+	signoff check-final scan-shift-final
 
 all: place-timing
 
@@ -37,6 +37,9 @@ early: check-place
 fourstate:
 	scripts/fourstate.sh
 
+reset-sweep:
+	scripts/reset_sweep.sh
+
 scan-shift: place
 	scripts/scan_shift.sh $(FLOW_BUILD)/4_place.odb
 
@@ -69,5 +72,6 @@ signoff: gds $(FLOW_BUILD)/typical_libraries.tcl
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory scan-shift-final || status=1; \
 	scripts/fourstate.sh || status=1; \
+	scripts/reset_sweep.sh || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
 	exit $$status

@@ -32,7 +32,7 @@ flow_start=$SECONDS
 make --no-print-directory ci-flow > build/ci/ci-flow.log 2>&1 &
 flow_pid=$!
 
-for step in model-test check-cases pin-table bench fourstate coverage mutants; do
+for step in model-test check-cases pin-table bench fourstate reset-sweep coverage mutants; do
     run_step "$step"
 done
 
