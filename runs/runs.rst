@@ -720,3 +720,12 @@ only indicative.
      - 299 edges
      - not routed
      - 36,043 (design area)
+   * - bench_8
+     - c57d1d2 (RTL) with the bench of 02d9184 and the sweep of 0452f7f
+     - RTL bench (12 of 12), coverage (99.8% of lines), mutants (28 of 30, 17 of 20) and the gate-level core reset sweep (0 of 15,984 falls fail), no flow
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
