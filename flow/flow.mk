@@ -1,5 +1,5 @@
 FLOW_HOME      ?= /opt/orfs/flow
-FLOW_THREADS   := 8
+FLOW_THREADS   := 7
 FLOW_BUILD     ?= build/flow
 KIT_PLATFORM   := $(FLOW_HOME)/platforms/asap7
 PLATFORM_COPY  := build/platform/asap7

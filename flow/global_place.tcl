@@ -40,8 +40,55 @@ foreach inst [$block getInsts] {
 }
 puts "swapped [llength $scan_flops] flops to scan flops"
 
+# Unit seeds. A small netlist change can let the initial placement arrange the units anew:
+# route_21 and release_5 moved the luma lanes into the west half and did not route. The flops of the
+# two luma lanes, the chroma lane and the CC-ALF are therefore held at points in the east half while
+# the initial placement places the rest, and are let go for the Nesterov placement, which spreads
+# each unit from its point. Each point is x then y, as fractions of the logic band under the macro
+# row. Held at points, these units ended the Nesterov placement at a routing overflow of 99, against
+# 355 in release_5 without seeds; seeding the ring, window and classifier as well, at points or
+# scattered over boxes, gave 780 to 960 (seed_1).
+set unit_seeds {
+  {g_luma\[1\].u_luma_lane.}  0.72 0.72
+  {g_luma\[0\].u_luma_lane.}  0.90 0.70
+  u_chroma_lane.              0.85 0.15
+  u_ccalf.                    0.90 0.38
+}
+set core [$block getCoreArea]
+set band_bottom [$core yMin]
+set band_top [$core yMax]
+foreach inst [$block getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    set band_top [expr {min($band_top, [[$inst getBBox] yMin] - 2 * $dbu)}]
+  }
+}
+# a spread of 2 um round each point keeps the flops from sitting on one spot
+set spread [expr {2 * $dbu}]
+expr {srand(28)}
+set seeded {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  foreach {prefix x y} $unit_seeds {
+    if {[string first $prefix $name] == 0} {
+      set x [expr {[$core xMin] + $x * ([$core xMax] - [$core xMin]) + (2 * rand() - 1) * $spread}]
+      set y [expr {$band_bottom + $y * ($band_top - $band_bottom) + (2 * rand() - 1) * $spread}]
+      $inst setLocation [expr {round($x)}] [expr {round($y)}]
+      $inst setPlacementStatus FIRM
+      lappend seeded $inst
+      break
+    }
+  }
+}
+puts "[llength $seeded] cells seeded at [expr {[llength $unit_seeds] / 3}] unit points"
+
 # quick placement to order the chains by location
 global_placement -skip_nesterov_place
+foreach inst $seeded {
+  $inst setPlacementStatus PLACED
+}
 
 # chains 0 to 6 on core_clk and chain 7 on fabric_clk, each in serpentine order over bands of the core
 proc chain_order {flops band} {
@@ -239,9 +286,9 @@ puts "[llength $channel_blockages] channel blockages at 20%"
 # before placement: before, the placer's repair_design spent over 40 minutes on that net.
 if {[info exists ::env(FLOW_CHECK_PLACEMENT)]} {
   # CI's placement: constraints, macros, supplies and the floorplan's targets, but not timing, are judged on it
-  global_placement -density 0.60
+  global_placement -skip_initial_place -density 0.60
 } else {
-  global_placement -timing_driven -routability_driven -density 0.60 -timing_driven_net_reweight_overflow {64 29}
+  global_placement -skip_initial_place -timing_driven -routability_driven -density 0.60 -timing_driven_net_reweight_overflow {64 29}
 }
 
 # the partial blockages only guide global placement
