@@ -729,3 +729,12 @@ only indicative.
      - not run
      - not run
      - not run
+   * - seed_1
+     - c57d1d2 (RTL), seeds in flow/global_place.tcl (three ways; the last committed at 5b93dee)
+     - global placement
+     - not timed
+     - not timed
+     - not timed
+     - 429 edges, overflow 537 (estimate, no congestion iterations), against 10,000 or more with every unit seeded
+     - not routed
+     - not reported
