@@ -26,7 +26,7 @@ run_step() {
     record "$1" $? $((SECONDS - start))
 }
 
-# The flow through global placement takes most of the time and eight threads, so it runs beside the
+# The flow through global placement takes most of the time and seven threads, so it runs beside the
 # simulation steps.
 flow_start=$SECONDS
 make --no-print-directory ci-flow > build/ci/ci-flow.log 2>&1 &
