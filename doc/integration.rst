@@ -12,10 +12,11 @@ checkout of 7e99e4b (release_4): the RTL of d906573, routed, with the SLVT
 swaps of its repair stage, filled and extracted. That design is not signed
 off. It misses setup at the slow corner by 109.1 ps and hold at the fast
 corner by 3.45 ps, and its views check misses the input stream's budget by
-7.9 ps (release_4). Its RTL predates the repairs of 52af52b, which change
-the slave's view of the core reset, the engine queue's drops and the hold of
-``out_data`` at a core reset (interface specification, Resets and Engine
-schedule), so views of the current RTL are needed before hand-off. Figures
+7.9 ps (release_4). Its RTL predates the repairs of 52af52b and c57d1d2,
+which change the slave's view of the core reset, the engine queue's drops
+and the hold of ``out_data`` at a core reset, and take the core reset at
+clock edges (interface specification, Resets and Engine schedule), so views
+of the current RTL are needed before hand-off. Figures
 below name the run they come from.
 
 Outline
@@ -312,8 +313,9 @@ slow and fast corners.
 Resets
 ------
 
-``core_rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer on ``core_clk``. ``ahb_hresetn`` is the AHB-Lite HRESETn, which
+``core_rst_n`` is asserted asynchronously and passes a reset synchronizer
+on each clock, whose output goes through one more flop, so the logic takes
+the reset at clock edges. ``ahb_hresetn`` is the AHB-Lite HRESETn, which
 the bus system releases synchronously to ``fabric_clk``. Registers reset
 synchronously, so each clock must run while its reset is asserted. The
 interface specification, section Resets, gives what a reset of either
@@ -327,7 +329,7 @@ At power-up the following order applies:
    edge with ``ahb_hresetn`` high is accepted. While the core is in reset,
    only reads of ``ID`` and writes of coefficient lanes 0 to 2 are served.
 3. ``core_rst_n`` is released, before or after ``ahb_hresetn``. An access
-   that needs the core gets ERROR until the second ``fabric_clk`` edge after
+   that needs the core gets ERROR until the third ``fabric_clk`` edge after
    the first one that follows the rise of ``core_rst_n``, so software can
    poll ``STATUS`` until it reads OKAY.
 4. Software writes ``PICTURE_SIZE``, ``CTU_SIZE``, ``VIRTUAL_COLUMNS`` and
