@@ -824,6 +824,15 @@ west end, beside the input pins, with their pins facing east towards the
 window registers. Every macro has a keep-out of 1.08 um, and rows shorter
 than 14 um are removed, because such rows get no tap cells.
 
+The logic band follows the data flow from west to east: the ring beside the
+stripe buffers and the input pins, the window in the middle with the
+classifier south of it, and the luma lanes, the chroma lane and the CC-ALF
+in the east half towards the output pins. The initial placement left to
+itself can put the lanes west of the window after a small netlist change,
+so the global placement starts with the flops of the lanes, the chroma lane
+and the CC-ALF held at points in the east half, and the rest follows them
+(runs/seed_1.rst).
+
 .. list-table::
    :header-rows: 1
 
