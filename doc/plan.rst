@@ -831,7 +831,7 @@ in the east half towards the output pins. The initial placement left to
 itself can put the lanes west of the window after a small netlist change,
 so the global placement starts with the flops of the lanes, the chroma lane
 and the CC-ALF held at points in the east half, and the rest follows them
-(runs/seed_1.rst).
+(seed_1).
 
 .. list-table::
    :header-rows: 1

@@ -12,18 +12,14 @@ flat block on ASAP7 at 1.0 GHz with 15 SRAM macros, an AHB-Lite slave on a
 
 ## Targets and results
 
-The design is not signed off. Main carries the RTL of 52af52b, which repairs
-three faults against the interface specification: the AHB-Lite slave's view
-of the core reset, which now falls with `core_rst_n`, the engine queue's
-drops, which now follow the schedule for every input, and `out_data`, which
-no longer loads during a core reset. Its layout (release_5, a clean `make
-signoff` of that RTL) was stopped in detailed routing, which did not
-converge within the session (37,636 violations after three iterations). At
-the end of the global route stage it reads -157.2 ps and -38.2
-ns at SS with 299 congested edges, 45 ps worse than release_4, because its
-global placement arranged the units differently. So the repaired RTL has no
-sign-off figures yet. The bench, coverage and mutant rows below are of this
-commit's RTL and bench (bench_7); the layout rows are release 1.2's.
+The design is not signed off. Main carries the RTL of c57d1d2. It repairs
+three faults of 42aa763 against the interface specification (the AHB-Lite
+slave's view of the core reset, the engine queue's drops and `out_data`
+through a core reset), and takes the core reset at clock edges on both
+clocks, so that no flop sees `core_rst_n` fall at another edge than its
+neighbours. That RTL has no routed layout yet: LAYOUT_STATUS The bench,
+coverage, mutant and reset sweep rows below are of this commit's RTL and
+tests (bench_8); the layout rows are release 1.2's.
 
 Release 1.2 is commit 7e99e4b (tag `release-1.2`), on the RTL of d906573
 from before those repairs. Its figures come from one `make signoff` from a
@@ -38,11 +34,12 @@ with its commit.
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 1.0 ns | -109.1 ps, 544 endpoints, -25.1 ns at sign-off (`in_valid` to the input register); met at TT and FF; slack of paths into or out of a macro is an estimate | release_4 |
 | hold, every corner | met | met at SS and TT; -3.45 ps at FF on 7 scan paths inside the AHB-Lite slave, in `func` and `shift`; slack of paths into or out of a macro is an estimate | release_4 |
-| throughput | one block per 8 cycles | 8 cycles per block in steady state | bench_7, bench run `workload` |
-| latency without stalls | at most 28 cycles | 28, and 44 including waits | bench_7, bench run `workload` |
-| bench | bit-exact and cycle-exact | 12 of 12 runs pass on the RTL of 52af52b with the tests of bench_7, among them the core reset during an access, the overloaded schedule, `out_data` through a core reset and the classifier's main direction; gate-level runs not yet on this RTL | bench_7 |
-| mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 17 of 20 (85.0%) | bench_7 |
-| coverage | 90% of lines and branches | 99.5% of lines, 99.3% of branches | bench_7 |
+| throughput | one block per 8 cycles | 8 cycles per block in steady state | bench_8, bench run `workload` |
+| latency without stalls | at most 28 cycles | 28, and 44 including waits | bench_8, bench run `workload` |
+| bench | bit-exact and cycle-exact | 12 of 12 runs pass on the RTL of c57d1d2, among them the core reset during an access and with a slow `fabric_clk`, the overloaded schedule, `out_data` through a core reset and the classifier's main direction; gate-level runs of the sign-off command not yet on this RTL | bench_8 |
+| core reset at gate level | ERROR in two cycles, OKAY only when served, no hang | 0 of 15,984 falls of `core_rst_n` fail in `make reset-sweep` (`alf_regs` in generic cells, two state encodings), against 84 and 142 of each 1,332 on 42aa763 | bench_8 |
+| mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 17 of 20 (85.0%) | bench_8 |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | bench_8 |
 | cells | about 50,000 estimated | 110,622 synthesized, 135,017 routed, taps aside; the plan's size table per unit explains the difference from the estimate | release_4, size_1 |
 | utilization at start | 53% | 53.0% | place_17 |
 | outline | about 2:1, long side west to east, die at most 64,000 um2 | die 355.43 x 179.28 um (63,721 um2), core 352.19 x 176.04 um | release_3 |
@@ -78,16 +75,18 @@ Closed:
   reference model (`model/`) and the bench cases (`tests/cases/`, written by
   `tests/gen_cases.py`).
 - Full RTL at size with two luma lanes. The frozen RTL (423a012) was
-  released as 1.0, and release 1.2 carries d906573. Main carries 52af52b,
-  which repairs three faults: an access waiting for the core when
+  released as 1.0, and release 1.2 carries d906573. Main carries c57d1d2,
+  which repairs four faults: an access waiting for the core when
   `core_rst_n` fell was served after the reset and answered OKAY, an
   overloaded picture dropped a block with a wait of exactly 24 and started
-  one that the schedule drops, and `out_data` took a new beat at the first
-  edge of a core reset. Each repair has a bench test that fails on the RTL
-  before it (`core_reset_access`, `overload`, `output_hold`, in the runs
-  `core_reset` and `slot_rules`). The bench passes all twelve runs, and
-  coverage and mutants pass (bench_7); survivors are listed in bench_6 and
-  bench_7, checked with tools on their own module or argued.
+  one that the schedule drops, `out_data` took a new beat at the first edge
+  of a core reset, and the slave's state and the output register took the
+  asynchronous fall of the core reset at different edges in different flops.
+  Each repair has a test that fails on the RTL before it
+  (`core_reset_access`, `overload`, `output_hold`, `core_reset_slow_fabric`
+  and `make reset-sweep`). The bench passes all twelve runs, and coverage
+  and mutants pass (bench_8); survivors are listed in bench_6 and bench_7,
+  checked with tools on their own module or argued.
 - Constraints for the `func` and `shift` modes, ORFS synthesis at the slow
   corner without the withdrawn 256x256 macro, and the team's floorplan (pin
   order in `flow/pin_order.txt`), power grid, placement, clock tree,
@@ -104,16 +103,7 @@ Closed:
 
 Open (signoff/pending lists each miss with the figures of release_4, the
 last sign-off run):
-- The repaired RTL (52af52b) has no routed layout or sign-off run yet.
-  release_5 reached the end of the global route stage at -157.2 ps and
-  -38.2 ns at SS with 299 congested edges and FF hold met (+8.6 ps); its
-  detailed route was stopped in its fourth iteration, with 37,636
-  violations after the third. Its global placement put
-  the luma lanes in the west half instead of the east end, as the placement
-  of route_21 moved the units after another small netlist change: the
-  floorplan does not hold the units' positions, so a netlist change can
-  undo the placement that release_4 was closed on. Holding the window, the
-  classifier and the lanes together by placement regions is the next step.
+- LAYOUT_OPEN
 - Release 1.2 (release_4): setup at SS -109.1 ps on 544 endpoints (-25.1
   ns), led by `in_valid`, which selects all 272 input register bits; the
   same path misses the views check's input budget (577.9 against 570 ps).
@@ -126,11 +116,16 @@ last sign-off run):
   same RTL and scripts, ended the global route stage at -69.9 and -152.6 ns
   of TNS, because the placement stage's database differs in two cell
   orientations between runs at 8 threads.
-- The wait-state bounds and the edges of `STATUS`, `ERROR_COUNT` and
-  `BANK[2]` that the interface specification now gives come from the RTL
-  (worked out, and for the first from a simulation of `alf_regs` with random
-  clock phase and resets, outside the repository); no bench test checks
-  them.
+- The wait-state bounds are checked only on the accesses of the core reset
+  sweep (the first after a core reset at most 16, the others at most 9, at
+  two clock phases). The edges of `STATUS`, `ERROR_COUNT` and `BANK[2]`
+  that the interface specification gives come from the RTL (worked out,
+  and for the first from a simulation of `alf_regs` with random clock phase
+  and resets, outside the repository); no bench test checks them.
+- The core reset sweep covers `alf_regs` only. `out_valid` and `out_data`
+  take the core's reset from one plain flop, so both see it at one edge,
+  but no gate-level simulation of them was run (bench_8). The sweep's flops
+  have no setup window and never take an extra cycle to resolve.
 - The metal ECO (`flow/eco_metal.tcl`, `make eco FLOW_ECO_REROUTE=1`)
   stays outside `make signoff` and CI. It ran at 9eb1e9f on release 1.0's
   routed database (eco_7), where the incremental global route detoured the
@@ -141,8 +136,9 @@ last sign-off run):
 
 | command | does |
 |---|---|
-| `make ci` | the test command: model self-checks, case regeneration, the pin order table, the sign-off bench, the four-state check, coverage, mutants, the flow through CI's global placement with the floorplan check, and the early sign-off run on that placement |
+| `make ci` | the test command: model self-checks, case regeneration, the pin order table, the sign-off bench, the four-state check, the core reset sweep, coverage, mutants, the flow through CI's global placement with the floorplan check, and the early sign-off run on that placement |
 | `make bench` | `signoff run --only lock,design,bench` |
+| `make reset-sweep` | the gate-level core reset sweep of `alf_regs` (`scripts/reset_sweep.sh`, about two minutes) |
 | `make place-timing` | synthesis, global placement, repair and legalization, and the placed timing report |
 | `make check-place`, `make check-floorplan` | CI's global placement, which leaves out the timing-driven passes, and the floorplan, scan and SLVT targets on it |
 | `make cts`, `make global-route`, `make route` | clock tree, global route with repairs, detailed route |
@@ -151,7 +147,7 @@ last sign-off run):
 | `make layout-picture` | `build/flow/layout.png` from the routed database: the macros outlined and named, and the standard cells shaded by unit with a legend. A cell whose name lacks the hierarchy takes the unit of the cells it drives |
 | `make views` | hand-off views in `build/flow/views`: GDS, abstract LEF, a timing model for SS, TT and FF, the routed netlist with scan, SPEF for the slow and fast corners and the SDC of each mode, then `make check-views` |
 | `make write-views`, `make check-views` | the views alone, from the routed database in the build folder, and the check of the views against the RTL ports, the floorplan's pin edges, layers and order, the port budgets and the withdrawn macro (`scripts/check_views.py`) |
-| `make signoff` | every result from a clean checkout to GDS and views, then the own checks (clock budget, floorplan and scan on the routed database, scan shift, four-state) and the whole `signoff run` with `--record` |
+| `make signoff` | every result from a clean checkout to GDS and views, then the own checks (clock budget, floorplan and scan on the routed database, scan shift, four-state, core reset sweep) and the whole `signoff run` with `--record` |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make pin-table` | checks the pin order table of `doc/integration.rst` against `flow/pin_order.txt` (`scripts/pin_table.py`, which also rewrites the table when run without `--check`) |
 | `make scan-shift` | the scan shift simulation on the placed netlist |
