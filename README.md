@@ -17,7 +17,9 @@ three faults of 42aa763 against the interface specification (the AHB-Lite
 slave's view of the core reset, the engine queue's drops and `out_data`
 through a core reset), and takes the core reset at clock edges on both
 clocks, so that no flop sees `core_rst_n` fall at another edge than its
-neighbours. That RTL has no routed layout yet: LAYOUT_STATUS The bench,
+neighbours. That RTL has no routed layout yet. Its layout run (release_6) starts from a
+global placement that holds the luma lanes east of the window (seed_1), and
+has not reached sign-off. The bench,
 coverage, mutant and reset sweep rows below are of this commit's RTL and
 tests (bench_8); the layout rows are release 1.2's.
 
@@ -103,7 +105,9 @@ Closed:
 
 Open (signoff/pending lists each miss with the figures of release_4, the
 last sign-off run):
-- LAYOUT_OPEN
+- The RTL of c57d1d2 has no routed layout or sign-off run yet (release_6
+  is the run of it). release_5, of 52af52b, was stopped in detailed routing
+  after its global placement had put the luma lanes in the west half.
 - Release 1.2 (release_4): setup at SS -109.1 ps on 544 endpoints (-25.1
   ns), led by `in_valid`, which selects all 272 input register bits; the
   same path misses the views check's input budget (577.9 against 570 ps).
