@@ -738,3 +738,12 @@ only indicative.
      - 429 edges, overflow 537 (estimate, no congestion iterations), against 10,000 or more with every unit seeded
      - not routed
      - not reported
+   * - release_6
+     - c57d1d2 (RTL) with the seeds of 5b93dee, make signoff at 7 threads
+     - detailed route (running when this row was written)
+     - -54.6 at global route
+     - -6.1
+     - +6.6 at FF
+     - 3 edges
+     - not routed yet
+     - 35,064 (design area)

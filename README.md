@@ -17,9 +17,11 @@ three faults of 42aa763 against the interface specification (the AHB-Lite
 slave's view of the core reset, the engine queue's drops and `out_data`
 through a core reset), and takes the core reset at clock edges on both
 clocks, so that no flop sees `core_rst_n` fall at another edge than its
-neighbours. That RTL has no routed layout yet. Its layout run (release_6) starts from a
-global placement that holds the luma lanes east of the window (seed_1), and
-has not reached sign-off. The bench,
+neighbours. Its layout run (release_6) starts from a global placement that holds the
+luma lanes east of the window (seed_1) and ends the global route stage at
+-54.6 ps and -6.1 ns at SS with 3 congested edges and FF hold met (+6.6 ps),
+against -112.4 ps and -27.4 ns for release 1.2; it has not reached sign-off,
+so that RTL has no sign-off figures yet. The bench,
 coverage, mutant and reset sweep rows below are of this commit's RTL and
 tests (bench_8); the layout rows are release 1.2's.
 
@@ -105,9 +107,15 @@ Closed:
 
 Open (signoff/pending lists each miss with the figures of release_4, the
 last sign-off run):
-- The RTL of c57d1d2 has no routed layout or sign-off run yet (release_6
-  is the run of it). release_5, of 52af52b, was stopped in detailed routing
-  after its global placement had put the luma lanes in the west half.
+- The RTL of c57d1d2 has no routed layout or sign-off run yet. release_6,
+  its run, reached the end of the global route stage at -54.6 ps and -6.1 ns
+  at SS with 3 congested edges and FF hold met (+6.6 ps), from a global
+  placement whose routability passes ended at an overflow of 99 (seed_1);
+  its detailed route and sign-off had not ended when this README was
+  written. release_5, of 52af52b without the seeds, was stopped in detailed
+  routing after its global placement had put the luma lanes in the west
+  half. Whether the seeds hold the units against later netlist changes is
+  not known.
 - Release 1.2 (release_4): setup at SS -109.1 ps on 544 endpoints (-25.1
   ns), led by `in_valid`, which selects all 272 input register bits; the
   same path misses the views check's input budget (577.9 against 570 ps).
