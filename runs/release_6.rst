@@ -65,4 +65,27 @@ the CC-ALF in the east half.
 Detailed route and sign-off
 ---------------------------
 
-The detailed route started at 08:19.
+The detailed route ended without a violation in 59:39 at 14 threads (57,103
+violations after its first iteration, 11,970 after the second; release_5:
+107,788 and 41,346). The repair stage's flavour swaps then took the
+extracted slow corner from -76.5 ps and -5.8 ns to -41.2 ps and -1.4 ns,
+with hold at FF +2.7 ps in the flow's own timing::
+
+   extracted, after flavour swaps
+   slow  setup worst slack    -41.2 ps
+   fast  hold  worst slack      2.7 ps
+   tns max -1403.59
+
+Own checks of ``make signoff`` on the routed database: views PASS (``in_valid``
+reaches the first register 432.8 ps after the mean clock arrival at SS,
+against 570 ps; release_4 missed with 577.9), floorplan PASS, scan shift
+through all eight chains PASS, four-state PASS, core reset sweep PASS, and
+clocks FAIL on 7 items: ``core_clk`` insertion 486.5 ps (450), register skew
+121.0 ps (80), setup skew between connected registers 78.3 ps and hold skew
+45.6 ps (40 each), and 3 of 18 SRAM clock pins 63.3 to 72.2 ps ahead of the
+registers at FF (25 to 55). ``fabric_clk`` met (334.7 and 65.4 ps).
+
+The sign-off command was still running when this record was written; the
+checks it had passed by then are lock, size, placement, structure, bench,
+design, grid, coverage, crossings, equivalence, mutants, rtl, LVS, gate-level
+simulation, macros and power.

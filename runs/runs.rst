@@ -740,10 +740,10 @@ only indicative.
      - not reported
    * - release_6
      - c57d1d2 (RTL) with the seeds of 5b93dee, make signoff at 7 threads
-     - detailed route (running when this row was written)
-     - -54.6 at global route
-     - -6.1
-     - +6.6 at FF
+     - routed, own checks (clocks fail), sign-off command running
+     - -41.2 extracted after the swaps (-54.6 at global route)
+     - -1.4
+     - +2.7 at FF (flow)
      - 3 edges
-     - not routed yet
+     - 0
      - 35,064 (design area)

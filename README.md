@@ -17,11 +17,13 @@ three faults of 42aa763 against the interface specification (the AHB-Lite
 slave's view of the core reset, the engine queue's drops and `out_data`
 through a core reset), and takes the core reset at clock edges on both
 clocks, so that no flop sees `core_rst_n` fall at another edge than its
-neighbours. Its layout run (release_6) starts from a global placement that holds the
-luma lanes east of the window (seed_1) and ends the global route stage at
--54.6 ps and -6.1 ns at SS with 3 congested edges and FF hold met (+6.6 ps),
-against -112.4 ps and -27.4 ns for release 1.2; it has not reached sign-off,
-so that RTL has no sign-off figures yet. The bench,
+neighbours. Its layout run (release_6, a `make signoff` of 5b93dee) starts from a
+global placement that holds the luma lanes east of the window (seed_1),
+routes without a violation, and reads -41.2 ps and -1.4 ns at SS after the
+flavour swaps in the flow's own extracted timing, against -109.1 ps for
+release 1.2. Its views check passes and its clocks check fails on 7 items.
+The sign-off command's verdict on it was not in when this README was
+written, so that RTL has no sign-off figures yet. The bench,
 coverage, mutant and reset sweep rows below are of this commit's RTL and
 tests (bench_8); the layout rows are release 1.2's.
 
@@ -107,15 +109,13 @@ Closed:
 
 Open (signoff/pending lists each miss with the figures of release_4, the
 last sign-off run):
-- The RTL of c57d1d2 has no routed layout or sign-off run yet. release_6,
-  its run, reached the end of the global route stage at -54.6 ps and -6.1 ns
-  at SS with 3 congested edges and FF hold met (+6.6 ps), from a global
-  placement whose routability passes ended at an overflow of 99 (seed_1);
-  its detailed route and sign-off had not ended when this README was
-  written. release_5, of 52af52b without the seeds, was stopped in detailed
-  routing after its global placement had put the luma lanes in the west
-  half. Whether the seeds hold the units against later netlist changes is
-  not known.
+- The RTL of c57d1d2 has a routed layout (release_6: 0 router violations,
+  -41.2 ps and -1.4 ns at SS and +2.7 ps hold at FF in the flow's timing)
+  but no sign-off verdict yet. Its clock tree misses the plan's budget on
+  core_clk insertion (486.5 ps), register skew (121.0 ps), setup and hold
+  skew between connected registers (78.3 and 45.6 ps) and 3 of 18 SRAM
+  leads. Whether the unit seeds hold the placement against later netlist
+  changes is not known.
 - Release 1.2 (release_4): setup at SS -109.1 ps on 544 endpoints (-25.1
   ns), led by `in_valid`, which selects all 272 input register bits; the
   same path misses the views check's input budget (577.9 against 570 ps).
