@@ -58,7 +58,7 @@ cells.
 .. image:: release_6.png
 
 The picture is the database at the end of the global route stage, cells
-shaded by unit. The units stand as in release_4: ring at the west end,
+shaded by unit; the routed database gives the same picture. The units stand as in release_4: ring at the west end,
 window in the middle, classifier south of it, the lanes, the chroma lane and
 the CC-ALF in the east half.
 
@@ -85,7 +85,51 @@ clocks FAIL on 7 items: ``core_clk`` insertion 486.5 ps (450), register skew
 45.6 ps (40 each), and 3 of 18 SRAM clock pins 63.3 to 72.2 ps ahead of the
 registers at FF (25 to 55). ``fabric_clk`` met (334.7 and 65.4 ps).
 
-The sign-off command was still running when this record was written; the
-checks it had passed by then are lock, size, placement, structure, bench,
-design, grid, coverage, crossings, equivalence, mutants, rtl, LVS, gate-level
-simulation, macros and power.
+The sign-off command ended on SIGNOFF FAIL (slack, clocks; electrical
+open), after 237 minutes for the whole ``make signoff``::
+
+   FAIL  slack        41 of 44 items passed, 1206 s
+           fail setup/func/SS: -0.041191 ns (at least 0), u_stripe.u_window.class_window[121]$_DFF_P_/QN
+           to u_classify.stage1_rows[139]$_DFF_P_/D; 121 of 29199 endpoints miss, by 1.404 ns in all
+   FAIL  clocks       15 of 16 items passed, 2310 s
+           fail port_skew/func/SS/core_clk: 0.051188 ns (at most 0.05), u_stripe.beat_data[219]$_DFFE_PP_/CLK
+           at 0.4484, mean 0.3972; 2 of 672 port registers over
+   OPEN  electrical   7 of 13 items passed, 1193 s
+           fail slew/func/SS: 138 pins over; worst _141880_/B 0.4266 ns (at most 0.32)
+   SIGNOFF FAIL vvc_alf (not signed off): 25 passed; failed: slack, clocks; open: electrical
+
+The two other items of the slack group were the pending hold rows of
+release_4, which no longer fail: hold is met in every mode and corner (+2.7
+ps at FF, +15.9 ps at SS), and the rows are removed. Routing, DRC, LVS, IR
+drop (1.89% at 119.5 mW), the grid, crossings, equivalence, the RTL
+comparison, gate-level simulation, bench, coverage and mutants pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - release_4 (RTL of d906573)
+     - release_6 (RTL of c57d1d2)
+   * - Setup at SS
+     - -109.1 ps, 544 endpoints, -25.1 ns
+     - -41.2 ps, 121 endpoints, -1.4 ns
+   * - Hold at FF
+     - -3.45 ps, 7 endpoints
+     - +2.7 ps
+   * - Slew over the limit at SS
+     - 39 pins
+     - 138 pins
+   * - Port-register skew on core_clk
+     - 33.9 ps
+     - 51.2 ps (at most 50)
+   * - Views check
+     - fail (``in_valid`` 577.9 ps)
+     - pass (432.8 ps)
+   * - IR drop
+     - 1.90%
+     - 1.89%
+
+Left open: the setup misses between the window and the classifier's first
+stage, the slew misses (not diagnosed further; they rose from 39 to 138
+pins), the port skew of two input registers and the clock tree's budget.
+``signoff run --release`` was not run.

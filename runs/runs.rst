@@ -740,10 +740,10 @@ only indicative.
      - not reported
    * - release_6
      - c57d1d2 (RTL) with the seeds of 5b93dee, make signoff at 7 threads
-     - routed, own checks (clocks fail), sign-off command running
-     - -41.2 extracted after the swaps (-54.6 at global route)
+     - sign-off (slack, clocks fail, electrical open), own checks (clocks fail)
+     - -41.2 at sign-off (-54.6 at global route)
      - -1.4
-     - +2.7 at FF (flow)
+     - +2.7 at FF
      - 3 edges
      - 0
      - 35,064 (design area)

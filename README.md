@@ -8,7 +8,7 @@ adds the CC-ALF correction, and returns each block on the same link. It is one
 flat block on ASAP7 at 1.0 GHz with 15 SRAM macros, an AHB-Lite slave on a
 400 MHz fabric clock for coefficients and configuration, and full scan.
 
-![routed layout of release 1.2, cells shaded by unit](runs/release_4.png)
+![routed layout of release_6, cells shaded by unit](runs/release_6.png)
 
 ## Targets and results
 
@@ -17,15 +17,12 @@ three faults of 42aa763 against the interface specification (the AHB-Lite
 slave's view of the core reset, the engine queue's drops and `out_data`
 through a core reset), and takes the core reset at clock edges on both
 clocks, so that no flop sees `core_rst_n` fall at another edge than its
-neighbours. Its layout run (release_6, a `make signoff` of 5b93dee) starts from a
-global placement that holds the luma lanes east of the window (seed_1),
-routes without a violation, and reads -41.2 ps and -1.4 ns at SS after the
-flavour swaps in the flow's own extracted timing, against -109.1 ps for
-release 1.2. Its views check passes and its clocks check fails on 7 items.
-The sign-off command's verdict on it was not in when this README was
-written, so that RTL has no sign-off figures yet. The bench,
-coverage, mutant and reset sweep rows below are of this commit's RTL and
-tests (bench_8); the layout rows are release 1.2's.
+neighbours. The figures below come from release_6, a `make signoff` of
+5b93dee (that RTL, with a global placement that holds the luma lanes east of
+the window, seed_1) whose synthesis, floorplan and global placement came
+from seed_1's run of the same inputs, which ended on SIGNOFF FAIL (slack and clocks failed,
+electrical open), and from bench_8 for the tests. `signoff run --release`
+was not run.
 
 Release 1.2 is commit 7e99e4b (tag `release-1.2`), on the RTL of d906573
 from before those repairs. Its figures come from one `make signoff` from a
@@ -38,26 +35,26 @@ with its commit.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 ns | -109.1 ps, 544 endpoints, -25.1 ns at sign-off (`in_valid` to the input register); met at TT and FF; slack of paths into or out of a macro is an estimate | release_4 |
-| hold, every corner | met | met at SS and TT; -3.45 ps at FF on 7 scan paths inside the AHB-Lite slave, in `func` and `shift`; slack of paths into or out of a macro is an estimate | release_4 |
+| core clock at SS, 0.63 V, 100 C | 1.0 ns | -41.2 ps, 121 endpoints, -1.4 ns at sign-off (window to the classifier's first stage); met at TT and FF; slack of paths into or out of a macro is an estimate | release_6 |
+| hold, every corner | met | met: +2.7 ps at FF, +14.3 ps at TT, +15.9 ps at SS in both modes; slack of paths into or out of a macro is an estimate | release_6 |
 | throughput | one block per 8 cycles | 8 cycles per block in steady state | bench_8, bench run `workload` |
 | latency without stalls | at most 28 cycles | 28, and 44 including waits | bench_8, bench run `workload` |
 | bench | bit-exact and cycle-exact | 12 of 12 runs pass on the RTL of c57d1d2, among them the core reset during an access and with a slow `fabric_clk`, the overloaded schedule, `out_data` through a core reset and the classifier's main direction; gate-level runs of the sign-off command not yet on this RTL | bench_8 |
 | core reset at gate level | ERROR in two cycles, OKAY only when served, no hang | 0 of 15,984 falls of `core_rst_n` fail in `make reset-sweep` (`alf_regs` in generic cells, two state encodings), against 84 and 142 of each 1,332 on 42aa763 | bench_8 |
 | mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 17 of 20 (85.0%) | bench_8 |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | bench_8 |
-| cells | about 50,000 estimated | 110,622 synthesized, 135,017 routed, taps aside; the plan's size table per unit explains the difference from the estimate | release_4, size_1 |
+| cells | about 50,000 estimated | 107,215 synthesized, 127,315 placed as the sign-off command counts them; the plan's size table per unit explains the difference from the estimate | release_6, size_1 |
 | utilization at start | 53% | 53.0% | place_17 |
-| outline | about 2:1, long side west to east, die at most 64,000 um2 | die 355.43 x 179.28 um (63,721 um2), core 352.19 x 176.04 um | release_3 |
-| SLVT share | at most 25% of cells | 16.0% after the swaps; LVT 76.9%, RVT 7.2% (hold delay cells) | release_4 |
-| clock tree (plan's budget) | insertion at most 450 ps, register skew 80 ps, 40 ps between connected registers, SRAM lead 25 to 55 ps at FF | routed and extracted: core_clk insertion 505.7 ps, register skew 99.9 ps; fabric_clk 362.1 and 57.9 ps (met); 74.1 ps setup and 38.0 ps hold skew between connected registers; 14 of 18 SRAM pins within their lead (an estimate) | release_4 (`scripts/clock_report.tcl`) |
-| port budgets in the timing model | input stream 400 ps, output stream 450 ps, AHB-Lite 1.1 ns each way | missed by `in_valid`: 577.9 ps from the mean clock arrival to the first register at SS against 570 ps; the other budgets met at SS, TT and FF | release_4 (`scripts/check_views.py`) |
-| port-register skew | at most 50 ps on core_clk | 33.9 ps at SS on core_clk | release_4 |
-| clock-pin slew | at most 60 ps at TT | 47.6 ps | release_4 |
-| slew and capacitance | Liberty's and the SDC's limits | 39 pins over the slew limit at SS, 15 at TT, 13 at FF, led by 0.361 ns (0.32 ns); capacitance met | release_4 |
-| static IR drop | at most 3% per rail | 1.90% on VDD, 1.86% on VSS at 123.1 mW on the workload at TT (SRAM power from the specification's figures, an estimate) | release_4 |
-| routing | signals M1 to M7, power M8 and M9, no violation | 3 edges over capacity after global route, then 0 router violations; the routing check finds nothing | release_4 |
-| DRC and LVS | no class of error beyond a stock block's | pass | release_4 |
+| outline | about 2:1, long side west to east, die at most 64,000 um2 | die 353.27 x 178.20 um (62,952 um2), core 350.03 x 174.96 um | release_6 |
+| SLVT share | at most 25% of cells | 15.1% after the swaps; LVT 77.0%, RVT 7.9% (hold delay cells) | release_6 |
+| clock tree (plan's budget) | insertion at most 450 ps, register skew 80 ps, 40 ps between connected registers, SRAM lead 25 to 55 ps at FF | routed and extracted: core_clk insertion 486.5 ps, register skew 121.0 ps; fabric_clk 334.7 and 65.4 ps (met); 78.3 ps setup and 45.6 ps hold skew between connected registers; 15 of 18 SRAM pins within their lead (an estimate) | release_6 (`scripts/clock_report.tcl`) |
+| port budgets in the timing model | input stream 400 ps, output stream 450 ps, AHB-Lite 1.1 ns each way | met at SS, TT and FF: `in_valid` reaches the first register 432.8 ps after the mean clock arrival at SS (570 ps) | release_6 (`scripts/check_views.py`) |
+| port-register skew | at most 50 ps on core_clk | 51.2 ps at SS on core_clk, 2 of 672 port registers over | release_6 |
+| clock-pin slew | at most 60 ps at TT | 37.6 ps | release_6 |
+| slew and capacitance | Liberty's and the SDC's limits | 138 pins over the slew limit at SS, 124 at TT, 158 at FF, led by 0.427 ns (0.32 ns); capacitance met | release_6 |
+| static IR drop | at most 3% per rail | 1.89% at 119.5 mW on the workload at TT (SRAM power from the specification's figures, an estimate) | release_6 |
+| routing | signals M1 to M7, power M8 and M9, no violation | 3 edges over capacity after global route, then 0 router violations; the routing check finds nothing | release_6 |
+| DRC and LVS | no class of error beyond a stock block's | pass | release_6 |
 
 The kit's SRAM macros have a typical Liberty view only, which the flow and
 the sign-off command use at every corner with a 10% derate instead of 5%.
@@ -101,29 +98,29 @@ Closed:
   repair, RVT only in hold delay cells (place_16).
 - Hand-off views and their check (`make views`, `scripts/check_views.py`),
   seen to fail on damaged views (views_1).
-- Release 1.2 (release_4): `make signoff` from a clean checkout runs to the
-  end. Routing, DRC, LVS, the clocks check, IR drop, the power grid,
-  bench, coverage, mutants, equivalence, gate-level simulation and
-  crossings pass, as do the own floorplan check, scan shift simulation
-  through all eight chains and four-state check.
+- release_6 (5b93dee, RTL of c57d1d2): `make signoff` from the stages of
+  one checkout runs to the end. Routing, DRC, LVS, IR drop, the power grid,
+  hold at every corner, bench, coverage, mutants, equivalence, the RTL
+  comparison, gate-level simulation and crossings pass, as do the own views
+  check, floorplan check, scan shift simulation through all eight chains,
+  four-state check and core reset sweep.
 
-Open (signoff/pending lists each miss with the figures of release_4, the
+Open (signoff/pending lists each miss with the figures of release_6, the
 last sign-off run):
-- The RTL of c57d1d2 has a routed layout (release_6: 0 router violations,
-  -41.2 ps and -1.4 ns at SS and +2.7 ps hold at FF in the flow's timing)
-  but no sign-off verdict yet. Its clock tree misses the plan's budget on
-  core_clk insertion (486.5 ps), register skew (121.0 ps), setup and hold
-  skew between connected registers (78.3 and 45.6 ps) and 3 of 18 SRAM
-  leads. Whether the unit seeds hold the placement against later netlist
-  changes is not known.
-- Release 1.2 (release_4): setup at SS -109.1 ps on 544 endpoints (-25.1
-  ns), led by `in_valid`, which selects all 272 input register bits; the
-  same path misses the views check's input budget (577.9 against 570 ps).
-  Hold at FF -3.45 ps on 7 scan paths in the AHB-Lite slave. Slew: 39 pins
-  at SS. The clock tree exceeds the plan's budget on core_clk insertion
-  (505.7 ps), register skew (99.9 ps), setup skew between connected
-  registers (74.1 ps) and 4 of 18 SRAM leads. `signoff run --release` was
-  not run on it.
+- Setup at SS: -41.2 ps on 121 endpoints (-1.4 ns), from the window to the
+  classifier's first stage.
+- Slew: 138 pins over the limit at SS, 124 at TT and 158 at FF, against 39
+  at SS in release_4; not diagnosed further.
+- Port-register skew on core_clk: 51.2 ps against 50 ps, on 2 of 672 input
+  registers.
+- The clock tree misses the plan's budget on core_clk insertion (486.5 ps),
+  register skew (121.0 ps), setup and hold skew between connected
+  registers (78.3 and 45.6 ps) and 3 of 18 SRAM leads.
+- Whether the unit seeds of the global placement hold the units against
+  later netlist changes is not known (seed_1).
+- Release 1.2 (7e99e4b, release_4) remains the last tagged release, on the
+  RTL of d906573 from before the repairs; its views are not those of the
+  current RTL.
 - The timing of one run does not predict the next: route_12 and release_2,
   same RTL and scripts, ended the global route stage at -69.9 and -152.6 ns
   of TNS, because the placement stage's database differs in two cell
