@@ -633,6 +633,20 @@ registers see the edge more than 15 ps before the 90th percentile of the
 leaf drivers, and the SRAM pins are moved up the tree or delayed, so that
 they lead the registers' mean arrival at the fast corner by 40 ps.
 
+That balance rests on placement estimates of the clock wires, and the setup
+repair of the global route stage may move tree cells to SLVT as it moves
+data cells. The repair on the routed design therefore balances the tree
+again on the extracted parasitics, by threshold flavour alone, which keeps
+every footprint and wire. From the root down, a tree cell whose registers'
+mean arrival at the slow corner lies more than a step from the median of all
+registers moves one flavour towards it, SLVT where it is late and RVT where
+it is early, with steps of 25, 18 and 12 ps. Where the worst path into a
+register still joins two registers more than 36 ps apart, setup at the slow
+corner or hold at the fast one, the leaf cell of the register further from
+the median moves one flavour towards it. Each SRAM clock pin's own branch
+then moves one flavour a round until the pin leads the registers' mean by
+30 to 50 ps at the fast corner.
+
 The tree is held to the budget below, which follows from the setup and hold
 budgets of ``core_clk``. Of the 1,000 ps period, 30 ps is setup uncertainty,
 and the data paths are planned for 900 ps, which leaves 70 ps for the tree.
@@ -908,8 +922,9 @@ Threshold flavours
 Logic, flip-flops and the clock tree use LVT. At the slow corner an RVT cell
 is slower than its LVT twin, and the specification caps only SLVT, so the
 placement stage swaps every RVT cell that synthesis chose to its LVT twin and
-no later stage may pick RVT again. The one exception is the hold delay cells
-(``HB*xp67``), which are allowed in every flavour. SLVT comes from synthesis
+no later stage may pick RVT again. The exceptions are the hold delay cells
+(``HB*xp67``), which are allowed in every flavour, and the clock tree cells
+that the routed tree's balance slows down. SLVT comes from synthesis
 and from timing repair on critical paths. About 13% of the cells are SLVT after
 placement, which leaves room under the 25% cap for the repair of the routed
 design. That repair swaps flavours first, because a swap keeps the footprint
@@ -933,12 +948,15 @@ again after it, where an incremental route cost 100 to 117 ps of setup
 (release_1, route_11, against none in route_12). Hold is repaired with 20 ps at the tree stage and
 25 ps at global route.
 
-The repair on the routed design first swaps flavours, which keeps every wire.
-What is left goes to a metal ECO: electrical repair, hold, then setup, on the
-extracted parasitics of the nets that stay, and a detailed route from the
-kept wires. Hold is repaired there with 10 ps, ahead of setup. A whole route
-moved hold by 40 ps (eco_3), but a 20 ps hold margin repaired after setup
-already cost 60 ps at the slow corner (eco_6), and the metal ECO keeps the
-global routes of every net that it does not change. The hold movement of
-the metal ECO's route has not yet been measured, because its route from
-the kept wires did not converge (eco_6).
+The repair on the routed design starts with a metal ECO for the slew limit,
+because the routed wires of some nets come out slower than the global
+route's estimate: electrical repair with a 10% margin on the extracted
+parasitics of the nets that stay, legalization of the new cells alone, and
+a detailed route from the kept wires. The tree is then balanced by flavour
+as described under Clocks and resets, and the paths that still miss setup
+get SLVT swaps, both of which keep every wire. With
+``FLOW_ECO_TIMING_REPAIR=1`` the metal ECO also repairs hold with 10 ps,
+then setup. A whole route moved hold by 40 ps (eco_3), but a 20 ps hold
+margin repaired after setup already cost 60 ps at the slow corner (eco_6).
+That route from the kept wires, after about 9,000 new and resized cells,
+did not converge (eco_6).

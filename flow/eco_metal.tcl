@@ -1,6 +1,8 @@
-# The detailed router of this release starts from the kept wires but works over the whole block:
-# eco_6 had 17,925 violations at 30% of its first pass, so this part costs about one detailed route.
-# It repairs on the extracted parasitics of the nets that stay.
+# The detailed router starts from the kept wires but works over the whole block: eco_6, with about
+# 9,000 new and resized cells, had 17,925 violations at 30% of its first pass, so a large repair
+# costs about one detailed route. It repairs on the extracted parasitics of the nets that stay.
+# The electrical repair always runs, hold and setup repair only with FLOW_ECO_TIMING_REPAIR=1.
+set timing_repair [expr {[info exists ::env(FLOW_ECO_TIMING_REPAIR)] && $::env(FLOW_ECO_TIMING_REPAIR) == 1}]
 
 # Hold keeps 10 ps. With 20 ps, and setup repaired first, hold buffers took the slow corner from
 # -69.5 to -129.6 ps (eco_6).
@@ -32,21 +34,24 @@ foreach net [$block getNets] {
 global_route -start_incremental
 set scan_controls [get_ports {scan_en scan_mode}]
 unset_case_analysis $scan_controls
-repair_design -verbose
+# The new nets' routed wires come out slower than their estimate, as in the global route stage
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 set_case_analysis 0 $scan_controls
 timing_summary "metal ECO: after electrical repair" $summary
 
 # hold ahead of setup, which then keeps the hold slack
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-unset_case_analysis $scan_controls
-repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
-set_case_analysis 0 $scan_controls
-timing_summary "metal ECO: after hold repair (margin $hold_margin ps)" $summary
+if {$timing_repair} {
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+  unset_case_analysis $scan_controls
+  repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
+  set_case_analysis 0 $scan_controls
+  timing_summary "metal ECO: after hold repair (margin $hold_margin ps)" $summary
 
-# Buffers are not removed, so that no net loses pins that its kept wire still reaches.
-repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 150 -skip_buffer_removal -verbose
-limit_slvt_share 24.0
-timing_summary "metal ECO: after setup repair" $summary
+  # Buffers are not removed, so that no net loses pins that its kept wire still reaches.
+  repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 150 -skip_buffer_removal -verbose
+  limit_slvt_share 24.0
+  timing_summary "metal ECO: after setup repair" $summary
+}
 
 # Only new and resized cells are legalized.
 set locked {}
@@ -154,6 +159,42 @@ for {set attempt 1} {1} {incr attempt} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+}
+
+# From the kept wires the router left 310 shorts and spacing violations between the new nets and
+# kept wires through all 64 iterations (release_7's first metal ECO). The nets of every violation
+# left therefore lose their wires and the router runs again, twice at most, and then every signal
+# net is routed again from its guides.
+proc violation_nets {drc_report} {
+  set file [open $drc_report]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
+  close $file
+  set nets {}
+  foreach name $names {
+    set net [[ord::get_db_block] findNet [string map {\\ ""} [string range $name 4 end]]]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+for {set pass 1} {[detailed_route_num_drvs] > 0 && $pass <= 3} {incr pass} {
+  if {$pass < 3} {
+    set nets [violation_nets $drc_report]
+  } else {
+    set nets [lmap net [$block getNets] {expr {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] ? $net : [continue]}}]
+  }
+  set cleared 0
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  append_report $summary {
+    puts "metal ECO: [detailed_route_num_drvs] violations left; $cleared wires taken out for route [expr {$pass + 1}]"
+  }
+  detailed_route -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1
 }
 check_antennas -report_file $reports/6_eco_antenna.rpt
 write_db $::env(FLOW_BUILD)/6_eco.odb

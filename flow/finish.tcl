@@ -1,6 +1,6 @@
 source flow/open.tcl
 set ::clock_tree_built 1
-open_stage $::env(FLOW_BUILD)/6_eco.odb
+open_stage $::env(FLOW_BUILD)/6_swap.odb
 source flow/flavours.tcl
 source flow/summary.tcl
 

@@ -4,7 +4,7 @@ export FLOW_DONT_USE = $(DONT_USE)
 ROUTE_COMMON = $(STAGE_COMMON) flow/summary.tcl flow/flavours.tcl
 STREAM_INPUTS = $(PLATFORM_COPY)/config.mk
 
-.PHONY: cts global-route route eco final gds layout-picture clock-report views write-views check-views
+.PHONY: cts global-route route eco swap final gds layout-picture clock-report views write-views check-views
 
 cts: place
 	$(call openroad_stage,cts,flow/cts.tcl,$(FLOW_BUILD)/5_cts.odb,$(FLOW_BUILD)/4_place.odb $(ROUTE_COMMON) flow/scan_enable_tree.tcl)
@@ -25,18 +25,21 @@ ROUTE_THREADS := 14
 route: global-route
 	$(call openroad_stage,route,flow/route.tcl,$(FLOW_BUILD)/6_route.odb,$(FLOW_BUILD)/6_global.odb $(ROUTE_COMMON),$(ROUTE_THREADS))
 
-# Repair on the extracted routed database: flavour swaps, then, with FLOW_ECO_REROUTE=1, the metal
-# ECO of flow/eco_metal.tcl for what the swaps leave. The second part is off by default, because
-# its detailed route takes about as long as the first (about 110 minutes on 14 threads) in a run
-# that already takes about six hours from a clean checkout. The stage's hash carries the setting.
-FLOW_ECO_REROUTE ?= 0
-export FLOW_ECO_REROUTE
-eco: private FLOW_SETTINGS += eco_reroute=$(FLOW_ECO_REROUTE)
+# Electrical repair on the extracted routed database, with a second route of the nets that it
+# touches (flow/eco_metal.tcl), then the clock tree's and the critical paths' threshold flavours on
+# the extracted parasitics, which keep every wire. FLOW_ECO_TIMING_REPAIR=1 adds hold and setup
+# repair to the metal ECO, whose detailed route then takes about as long as the first.
+FLOW_ECO_TIMING_REPAIR ?= 0
+export FLOW_ECO_TIMING_REPAIR
+eco: private FLOW_SETTINGS += eco_timing_repair=$(FLOW_ECO_TIMING_REPAIR)
 eco: route
 	$(call openroad_stage,eco,flow/eco.tcl,$(FLOW_BUILD)/6_eco.odb,$(FLOW_BUILD)/6_route.odb $(ROUTE_COMMON) flow/extract.tcl flow/eco_metal.tcl,$(ROUTE_THREADS))
 
-final: eco
-	$(call openroad_stage,final,flow/finish.tcl,$(FLOW_BUILD)/6_final.odb,$(FLOW_BUILD)/6_eco.odb $(ROUTE_COMMON))
+swap: eco
+	$(call openroad_stage,swap,flow/swap.tcl,$(FLOW_BUILD)/6_swap.odb,$(FLOW_BUILD)/6_eco.odb $(FLOW_BUILD)/6_eco.spef $(ROUTE_COMMON) flow/clock_flavours.tcl)
+
+final: swap
+	$(call openroad_stage,final,flow/finish.tcl,$(FLOW_BUILD)/6_final.odb,$(FLOW_BUILD)/6_swap.odb $(ROUTE_COMMON))
 
 clock-report: final
 	$(call openroad_stage,clock_report,scripts/clock_report.tcl,$(FLOW_BUILD)/reports/clock_arrival.rpt,$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef $(STAGE_COMMON))

@@ -95,7 +95,8 @@ Closed:
   order in `flow/pin_order.txt`), power grid, placement, clock tree,
   routing, repair and finishing stages, with eight scan chains.
 - Threshold flavours: LVT for logic, flops and the clock tree, SLVT by
-  repair, RVT only in hold delay cells (place_16).
+  repair, RVT only in hold delay cells (place_16) and in the clock tree cells
+  that the routed tree's balance slows down.
 - Hand-off views and their check (`make views`, `scripts/check_views.py`),
   seen to fail on damaged views (views_1).
 - release_6 (5b93dee, RTL of c57d1d2): `make signoff` from the stages of
@@ -135,11 +136,10 @@ last sign-off run):
   take the core's reset from one plain flop, so both see it at one edge,
   but no gate-level simulation of them was run (bench_8). The sweep's flops
   have no setup window and never take an extra cycle to resolve.
-- The metal ECO (`flow/eco_metal.tcl`, `make eco FLOW_ECO_REROUTE=1`)
+- The metal ECO's hold and setup repair (`make eco FLOW_ECO_TIMING_REPAIR=1`)
   stays outside `make signoff` and CI. It ran at 9eb1e9f on release 1.0's
   routed database (eco_7), where the incremental global route detoured the
-  touched nets and the extracted result (-892.6 ps at SS) was not used. No
-  later layout has needed it.
+  touched nets and the extracted result (-892.6 ps at SS) was not used.
 
 ## Use
 
@@ -151,7 +151,8 @@ last sign-off run):
 | `make place-timing` | synthesis, global placement, repair and legalization, and the placed timing report |
 | `make check-place`, `make check-floorplan` | CI's global placement, which leaves out the timing-driven passes, and the floorplan, scan and SLVT targets on it |
 | `make cts`, `make global-route`, `make route` | clock tree, global route with repairs, detailed route |
-| `make eco` | repair on the extracted routed database: SLVT swaps on the failing paths, which keep every wire; with `FLOW_ECO_REROUTE=1` also the metal ECO (`flow/eco_metal.tcl`: electrical repair, hold, setup, locked legalization and a detailed route from the kept wires, or with `FLOW_ECO_FULL_REROUTE=1` from the guides alone) for what the swaps leave |
+| `make eco` | the metal ECO on the extracted routed database (`flow/eco_metal.tcl`): electrical repair, legalization of the new cells alone and a detailed route from the kept wires; with `FLOW_ECO_TIMING_REPAIR=1` also hold and setup repair, and with `FLOW_ECO_FULL_REROUTE=1` a route from the guides alone |
+| `make swap` | threshold flavours on the extracted database, which keep every wire: each clock tree balanced from the root down, the SRAM clock leads, then SLVT swaps on the paths that miss setup |
 | `make final`, `make gds` | fill and extraction of the repaired database, GDS |
 | `make layout-picture` | `build/flow/layout.png` from the routed database: the macros outlined and named, and the standard cells shaded by unit with a legend. A cell whose name lacks the hierarchy takes the unit of the cells it drives |
 | `make views` | hand-off views in `build/flow/views`: GDS, abstract LEF, a timing model for SS, TT and FF, the routed netlist with scan, SPEF for the slow and fast corners and the SDC of each mode, then `make check-views` |
