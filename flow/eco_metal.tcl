@@ -119,27 +119,26 @@ append_report $summary {
 
 write_db $::env(FLOW_BUILD)/6_eco_repaired.odb
 
-# A pin without an access point stops the router (DRT-1231), on a cell that the repair did not
-# touch (u_stripe.u_ring.second_fill_rows[460] in eco_6). Its cell's nets then lose their wires,
-# and the route starts again, at most five times; eco_6 got past the pin on the second start.
-# From the kept wires the router did not converge in eco_6: it held about 4,900 violations from
-# its 20th iteration on, many of them on the repair's new nets.
+# Each route runs in a session of its own. A pin without an access point stops the router
+# (DRT-1231) on a cell that the repair did not touch (u_stripe.u_ring.second_fill_rows[460] in
+# eco_6, u_stripe.u_ring.g_context[1].middle[22] in release_7). Its cell's nets then lose their
+# wires, and the route starts again, at most five times. Restarted in the same session, the router
+# kept the 310 violations of the stopped pass through every later iteration (release_7).
 set drc_report $reports/6_eco_drc.rpt
-set stage_log_file [expr {[info exists ::env(FLOW_STAGE_LOG)] ? $::env(FLOW_STAGE_LOG) : "$::env(FLOW_BUILD)/logs/eco.log"}]
-set route_iterations [expr {[info exists ::env(FLOW_ROUTE_ITERATIONS)] ? $::env(FLOW_ROUTE_ITERATIONS) : 64}]
+set ::env(ECO_ROUTE_ODB) $::env(FLOW_BUILD)/6_eco_repaired.odb
+set ::env(ECO_ROUTE_DRC) $drc_report
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1} message]} {
+  set route_log $::env(FLOW_BUILD)/logs/eco_route_$attempt.log
+  set failed [catch {exec openroad -exit -no_init -threads $::env(FLOW_THREADS) flow/eco_route.tcl >& $route_log}]
+  set file [open $route_log]
+  set text [read $file]
+  close $file
+  if {!$failed && ![string match *DRT-1231* $text]} {
     break
   }
-  if {$attempt == 5 || ![regexp {DRT-1231} $message]} {
-    error $message
-  }
-  # the error names the pin only in the stage's log
-  set stage_log [open $stage_log_file]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stage_log]]
-  close $stage_log
-  if {[llength $pins] == 0} {
-    error "DRT-1231 without a pin in $stage_log_file"
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {$attempt == 5 || [llength $pins] == 0} {
+    error "the metal ECO's route stopped, see $route_log"
   }
   set pin [lindex $pins end]
   set report [open $reports/6_eco_access.rpt a]
@@ -159,46 +158,11 @@ for {set attempt 1} {1} {incr attempt} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  write_db $::env(FLOW_BUILD)/6_eco_repaired.odb
 }
-
-# From the kept wires the router left 310 shorts and spacing violations between the new nets and
-# kept wires through all 64 iterations (release_7's first metal ECO). The nets of every violation
-# left therefore lose their wires and the router runs again, twice at most, and then every signal
-# net is routed again from its guides.
-proc violation_nets {drc_report} {
-  set file [open $drc_report]
-  set names [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
-  close $file
-  set nets {}
-  foreach name $names {
-    set net [[ord::get_db_block] findNet [string map {\\ ""} [string range $name 4 end]]]
-    if {$net ne "NULL"} {
-      lappend nets $net
-    }
-  }
-  return $nets
+if {![regexp {detailed route: (\d+) violations} $text -> violations]} {
+  error "no violation count in $route_log"
 }
-for {set pass 1} {[detailed_route_num_drvs] > 0 && $pass <= 3} {incr pass} {
-  if {$pass < 3} {
-    set nets [violation_nets $drc_report]
-  } else {
-    set nets [lmap net [$block getNets] {expr {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] ? $net : [continue]}}]
-  }
-  set cleared 0
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  append_report $summary {
-    puts "metal ECO: [detailed_route_num_drvs] violations left; $cleared wires taken out for route [expr {$pass + 1}]"
-  }
-  detailed_route -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1
-}
-check_antennas -report_file $reports/6_eco_antenna.rpt
-write_db $::env(FLOW_BUILD)/6_eco.odb
-set violations [detailed_route_num_drvs]
 
 # figures of the repaired database, extracted in a session of its own
 set ::env(EXTRACT_ODB) $::env(FLOW_BUILD)/6_eco.odb

@@ -33,7 +33,7 @@ FLOW_ECO_TIMING_REPAIR ?= 0
 export FLOW_ECO_TIMING_REPAIR
 eco: private FLOW_SETTINGS += eco_timing_repair=$(FLOW_ECO_TIMING_REPAIR)
 eco: route
-	$(call openroad_stage,eco,flow/eco.tcl,$(FLOW_BUILD)/6_eco.odb,$(FLOW_BUILD)/6_route.odb $(ROUTE_COMMON) flow/extract.tcl flow/eco_metal.tcl,$(ROUTE_THREADS))
+	$(call openroad_stage,eco,flow/eco.tcl,$(FLOW_BUILD)/6_eco.odb,$(FLOW_BUILD)/6_route.odb $(ROUTE_COMMON) flow/extract.tcl flow/eco_metal.tcl flow/eco_route.tcl,$(ROUTE_THREADS))
 
 swap: eco
 	$(call openroad_stage,swap,flow/swap.tcl,$(FLOW_BUILD)/6_swap.odb,$(FLOW_BUILD)/6_eco.odb $(FLOW_BUILD)/6_eco.spef $(ROUTE_COMMON) flow/clock_flavours.tcl)
