@@ -747,3 +747,12 @@ only indicative.
      - 3 edges
      - 0
      - 35,064 (design area)
+   * - release_7
+     - fc1ffc0 on release_6's stages through the detailed route (RTL of c57d1d2), make signoff at 7 threads
+     - sign-off (slack and electrical open, clocks fail on a stale pending row), own checks (clock report fails on insertion and two SRAM leads)
+     - -7.9 at sign-off
+     - -0.010
+     - +0.3 at FF
+     - 3 edges (release_6's global route)
+     - 0
+     - 35,068 (design area)

@@ -8,7 +8,7 @@ adds the CC-ALF correction, and returns each block on the same link. It is one
 flat block on ASAP7 at 1.0 GHz with 15 SRAM macros, an AHB-Lite slave on a
 400 MHz fabric clock for coefficients and configuration, and full scan.
 
-![routed layout of release_6, cells shaded by unit](runs/release_6.png)
+![routed layout of release_7, cells shaded by unit](runs/release_7.png)
 
 ## Targets and results
 
@@ -17,12 +17,13 @@ three faults of 42aa763 against the interface specification (the AHB-Lite
 slave's view of the core reset, the engine queue's drops and `out_data`
 through a core reset), and takes the core reset at clock edges on both
 clocks, so that no flop sees `core_rst_n` fall at another edge than its
-neighbours. The figures below come from release_6, a `make signoff` of
-5b93dee (that RTL, with a global placement that holds the luma lanes east of
-the window, seed_1) whose synthesis, floorplan and global placement came
-from seed_1's run of the same inputs, which ended on SIGNOFF FAIL (slack and clocks failed,
-electrical open), and from bench_8 for the tests. `signoff run --release`
-was not run.
+neighbours. The figures below come from release_7, a `make signoff` of
+fc1ffc0 (that RTL, with a global placement that holds the luma lanes east
+of the window, seed_1) whose stages through the detailed route came from
+release_6's run of the same inputs, and which ended on SIGNOFF FAIL (slack
+and electrical open, clocks failed only on a pending row that no longer
+applies and is removed), and from bench_8 for the tests. `signoff run
+--release` was not run.
 
 Release 1.2 is commit 7e99e4b (tag `release-1.2`), on the RTL of d906573
 from before those repairs. Its figures come from one `make signoff` from a
@@ -35,26 +36,26 @@ with its commit.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 ns | -41.2 ps, 121 endpoints, -1.4 ns at sign-off (window to the classifier's first stage); met at TT and FF; slack of paths into or out of a macro is an estimate | release_6 |
-| hold, every corner | met | met: +2.7 ps at FF, +14.3 ps at TT, +15.9 ps at SS in both modes; slack of paths into or out of a macro is an estimate | release_6 |
+| core clock at SS, 0.63 V, 100 C | 1.0 ns | -7.9 ps, 3 endpoints, -0.010 ns at sign-off (window to the classifier's first stage); met at TT and FF; slack of paths into or out of a macro is an estimate | release_7 |
+| hold, every corner | met | met: +0.3 ps at FF, +8.7 ps at TT, +11.9 ps at SS in both modes; slack of paths into or out of a macro is an estimate | release_7 |
 | throughput | one block per 8 cycles | 8 cycles per block in steady state | bench_8, bench run `workload` |
 | latency without stalls | at most 28 cycles | 28, and 44 including waits | bench_8, bench run `workload` |
 | bench | bit-exact and cycle-exact | 12 of 12 runs pass on the RTL of c57d1d2, among them the core reset during an access and with a slow `fabric_clk`, the overloaded schedule, `out_data` through a core reset and the classifier's main direction; gate-level runs of the sign-off command not yet on this RTL | bench_8 |
 | core reset at gate level | ERROR in two cycles, OKAY only when served, no hang | 0 of 15,984 falls of `core_rst_n` fail in `make reset-sweep` (`alf_regs` in generic cells, two state encodings), against 84 and 142 of each 1,332 on 42aa763 | bench_8 |
 | mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 17 of 20 (85.0%) | bench_8 |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | bench_8 |
-| cells | about 50,000 estimated | 107,215 synthesized, 127,315 placed as the sign-off command counts them; the plan's size table per unit explains the difference from the estimate | release_6, size_1 |
+| cells | about 50,000 estimated | 107,215 synthesized, 127,336 placed, taps aside; the plan's size table per unit explains the difference from the estimate | release_7, size_1 |
 | utilization at start | 53% | 53.0% | place_17 |
-| outline | about 2:1, long side west to east, die at most 64,000 um2 | die 353.27 x 178.20 um (62,952 um2), core 350.03 x 174.96 um | release_6 |
-| SLVT share | at most 25% of cells | 15.1% after the swaps; LVT 77.0%, RVT 7.9% (hold delay cells) | release_6 |
-| clock tree (plan's budget) | insertion at most 450 ps, register skew 80 ps, 40 ps between connected registers, SRAM lead 25 to 55 ps at FF | routed and extracted: core_clk insertion 486.5 ps, register skew 121.0 ps; fabric_clk 334.7 and 65.4 ps (met); 78.3 ps setup and 45.6 ps hold skew between connected registers; 15 of 18 SRAM pins within their lead (an estimate) | release_6 (`scripts/clock_report.tcl`) |
-| port budgets in the timing model | input stream 400 ps, output stream 450 ps, AHB-Lite 1.1 ns each way | met at SS, TT and FF: `in_valid` reaches the first register 432.8 ps after the mean clock arrival at SS (570 ps) | release_6 (`scripts/check_views.py`) |
-| port-register skew | at most 50 ps on core_clk | 51.2 ps at SS on core_clk, 2 of 672 port registers over | release_6 |
-| clock-pin slew | at most 60 ps at TT | 37.6 ps | release_6 |
-| slew and capacitance | Liberty's and the SDC's limits | 138 pins over the slew limit at SS, 124 at TT, 158 at FF, led by 0.427 ns (0.32 ns); capacitance met | release_6 |
-| static IR drop | at most 3% per rail | 1.89% at 119.5 mW on the workload at TT (SRAM power from the specification's figures, an estimate) | release_6 |
-| routing | signals M1 to M7, power M8 and M9, no violation | 3 edges over capacity after global route, then 0 router violations; the routing check finds nothing | release_6 |
-| DRC and LVS | no class of error beyond a stock block's | pass | release_6 |
+| outline | about 2:1, long side west to east, die at most 64,000 um2 | die 353.27 x 178.20 um (62,952 um2), core 350.03 x 174.96 um | release_7 |
+| SLVT share | at most 25% of cells | 15.0% after the swaps; LVT 76.8%, RVT 8.1% (hold delay cells and slowed clock tree cells) | release_7 |
+| clock tree (plan's budget) | insertion at most 450 ps, register skew 80 ps, 40 ps between connected registers, SRAM lead 25 to 55 ps at FF | routed and extracted: core_clk insertion 457.2 ps, register skew 55.6 ps; fabric_clk 310.0 and 40.9 ps; 36.9 ps setup and 30.2 ps hold skew between connected registers; 16 of 18 SRAM pins within their lead, the others at 62.8 and 61.2 ps (an estimate) | release_7 (`scripts/clock_report.tcl`) |
+| port budgets in the timing model | input stream 400 ps, output stream 450 ps, AHB-Lite 1.1 ns each way | met at SS, TT and FF: `in_valid` reaches the first register 435.7 ps after the mean clock arrival at SS (570 ps) | release_7 (`scripts/check_views.py`) |
+| port-register skew | at most 50 ps on core_clk | 18.1 ps at SS, 17.9 ps at TT, 19.0 ps at FF | release_7 |
+| clock-pin slew | at most 60 ps at TT | 35.7 ps | release_7 |
+| slew and capacitance | Liberty's and the SDC's limits | 45 pins over the slew limit at SS, 43 at TT, 44 at FF, all on one net, led by 0.427 ns (0.32 ns); capacitance met | release_7 |
+| static IR drop | at most 3% per rail | 1.89% at 119.5 mW on the workload at TT (SRAM power from the specification's figures, an estimate) | release_7 |
+| routing | signals M1 to M7, power M8 and M9, no violation | 3 edges over capacity after global route, then 0 router violations after the detailed route and after the metal ECO's route; the routing check finds nothing | release_7 |
+| DRC and LVS | no class of error beyond a stock block's | pass | release_7 |
 
 The kit's SRAM macros have a typical Liberty view only, which the flow and
 the sign-off command use at every corner with a 10% derate instead of 5%.
@@ -99,24 +100,32 @@ Closed:
   that the routed tree's balance slows down.
 - Hand-off views and their check (`make views`, `scripts/check_views.py`),
   seen to fail on damaged views (views_1).
-- release_6 (5b93dee, RTL of c57d1d2): `make signoff` from the stages of
-  one checkout runs to the end. Routing, DRC, LVS, IR drop, the power grid,
-  hold at every corner, bench, coverage, mutants, equivalence, the RTL
+- release_7 (fc1ffc0, RTL of c57d1d2): `make signoff` runs to the end.
+  Routing, DRC, LVS, IR drop, the power grid, hold at every corner, port
+  skew, clock-pin slew, bench, coverage, mutants, equivalence, the RTL
   comparison, gate-level simulation and crossings pass, as do the own views
   check, floorplan check, scan shift simulation through all eight chains,
-  four-state check and core reset sweep.
+  four-state check and core reset sweep. The routed clock trees are
+  balanced by threshold flavour on the extracted parasitics (`make swap`),
+  which meets the plan's register skew and the skew between connected
+  registers on both clocks.
 
-Open (signoff/pending lists each miss with the figures of release_6, the
+Open (signoff/pending lists each miss with the figures of release_7, the
 last sign-off run):
-- Setup at SS: -41.2 ps on 121 endpoints (-1.4 ns), from the window to the
+- Setup at SS: -7.9 ps on 3 endpoints (-0.010 ns), from the window to the
   classifier's first stage.
-- Slew: 138 pins over the limit at SS, 124 at TT and 158 at FF, against 39
-  at SS in release_4; not diagnosed further.
-- Port-register skew on core_clk: 51.2 ps against 50 ps, on 2 of 672 input
-  registers.
-- The clock tree misses the plan's budget on core_clk insertion (486.5 ps),
-  register skew (121.0 ps), setup and hold skew between connected
-  registers (78.3 and 45.6 ps) and 3 of 18 SRAM leads.
+- Slew: 45 pins over the limit at SS, 43 at TT and 44 at FF, all on
+  `net23737` (a BUFx8 with 49 loads). The metal ECO's electrical repair
+  runs without wire parasitics (`EST-0027`), so it sees only the loads'
+  capacitance and leaves nets whose slew comes from their routed wire.
+- Hold at FF holds by +0.3 ps, on a scan hop in the ring whose capture
+  clock the tree balance moved 38 ps later than its launch; the balance's
+  connected-register pass does not weigh hold slack.
+- The clock tree misses the plan's budget on core_clk insertion (457.2 ps),
+  because the balance aims at the median arrival, and on 2 of 18 SRAM leads
+  (62.8 and 61.2 ps), whose branch cells are already RVT.
+- The global route stage's setup repair moves clock tree cells to SLVT
+  with the data cells; the `swap` stage balances the tree as it arrives.
 - Whether the unit seeds of the global placement hold the units against
   later netlist changes is not known (seed_1).
 - Release 1.2 (7e99e4b, release_4) remains the last tagged release, on the
